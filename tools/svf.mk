@@ -1,5 +1,5 @@
 # memory bist in svf, replayed on the routed netlist
-SVF_DIR = build/svf
+SVF_DIR ?= build/svf
 SVF_NETLIST ?= build/handoff/ost.v
 SVF_FAULT_CASE = tests/cases/svf_fault_exc_key1.args
 SVF_SIM = $(SIM) $(SIM_NETLIST_FLAGS) --top svf_tb -f $(SVF_DIR)/files.f +vectors=$(SVF_DIR)/ost_bist.vec

@@ -44,6 +44,7 @@ HANDOFF_RUNS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 HANDOFF_TYPICAL_RUNS = $(foreach mode,$(HANDOFF_MODES),$(mode)_typical)
 
 handoff_timing = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LIBS="$(HANDOFF_LIBS_$(2))" \
+  HANDOFF_JUDGE=$(if $(filter $(2),$(HANDOFF_CORNERS)),1,0) \
   HANDOFF_NETLIST=$(HANDOFF_VIEWS)/ost.v HANDOFF_SPEF=$(HANDOFF_SPEF_$(2)) HANDOFF_SDC=$(3) \
   HANDOFF_REFERENCE=$(HANDOFF_REFERENCE) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_RESULT=$(4) \
   sta -no_splash -exit scripts/handoff_timing.tcl
@@ -55,9 +56,9 @@ $(HANDOFF_CHECK)/timing/%.txt: FORCE
 	  test -f $$file || { echo "$$file missing"; exit 1; }; \
 	done
 	rm -f $@
-	-$(call handoff_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(HANDOFF_OUT)/constraints/$(firstword \
-	  $(subst _, ,$*)).sdc,$@) > $(@D)/$*.log 2>&1
-	@test -f $@ || { tail -5 $(@D)/$*.log; echo "handoff-timing: FAIL $* did not finish" > $@; }
+	@echo "handoff-timing: $* by scripts/handoff_timing.tcl, log in $(@D)/$*.log"
+	@$(call handoff_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(HANDOFF_OUT)/constraints/$(firstword \
+	  $(subst _, ,$*)).sdc,$@) > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; test -f $@ || echo "handoff-timing: FAIL $* did not finish"; exit 1; }
 
 # The bad case counts the func budgets from the ideal clock edge, which must
 # move the slack of the port paths well past the tolerance.
@@ -69,8 +70,8 @@ HANDOFF_TYPICAL = $(addprefix $(HANDOFF_CHECK)/timing/,$(addsuffix .txt,$(HANDOF
 handoff-timing: $(HANDOFF_JUDGED) $(HANDOFF_TYPICAL)
 	@cat $(HANDOFF_JUDGED)
 	test $$(grep -c '^handoff-timing: PASS' $(HANDOFF_JUDGED) /dev/null | awk -F: '{ total += $$NF } END { print total }') -eq $(words $(HANDOFF_JUDGED))
-	@echo "handoff-timing: typical corner, not handed off and not judged:"
-	@sed 's/^handoff-timing: \(PASS\|FAIL\)/handoff-timing: typical/' $(HANDOFF_TYPICAL)
+	@echo "handoff-timing: typical corner, not handed off, difference printed as a figure:"
+	@cat $(HANDOFF_TYPICAL)
 	mkdir -p $(HANDOFF_CHECK)/timing/bad
 	sed -f tests/cases/handoff_timing_ideal_budgets.sed $(HANDOFF_OUT)/constraints/func.sdc \
 	  > $(HANDOFF_CHECK)/timing/bad/func.sdc

@@ -4,14 +4,20 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set tolerance 1.0
 
+# A corner that is not handed off is printed as a figure and never fails.
+set judged [expr {![info exists ::env(HANDOFF_JUDGE)] || $::env(HANDOFF_JUDGE)}]
+
 proc result {verdict text} {
-  global mode corner
+  global mode corner judged
+  if {!$judged && $verdict in {PASS FAIL}} {
+    set verdict figure
+  }
   set line "handoff-timing: $verdict $mode $corner $text"
   puts $line
   set channel [open $::env(HANDOFF_RESULT) w]
   puts $channel $line
   close $channel
-  exit [expr {$verdict ne "PASS"}]
+  exit [expr {$verdict ni {PASS figure}}]
 }
 
 # reference figures

@@ -38,8 +38,10 @@ exceptions:
 # Sign-off's own worst paths per mode, split into their parts for the run
 # record. A report without a path must fail.
 .PHONY: signoff-paths
+SIGNOFF_TIMING ?= build/signoff/ost/timing
+PATHS_DIR ?= build/reports/signoff_paths
 signoff-paths:
-	python3 scripts/signoff_paths.py --timing build/signoff/ost/timing --out build/reports/signoff_paths/paths.rst
+	python3 scripts/signoff_paths.py --timing $(SIGNOFF_TIMING) --out $(PATHS_DIR)/paths.rst
 	! python3 scripts/signoff_paths.py --timing tests/cases/signoff_paths_empty \
-	  --out build/reports/signoff_paths/bad/paths.rst > build/reports/signoff_paths/bad.log
-	grep -q 'holds no path' build/reports/signoff_paths/bad.log
+	  --out $(PATHS_DIR)/bad/paths.rst > $(PATHS_DIR)/bad.log
+	grep -q 'holds no path' $(PATHS_DIR)/bad.log

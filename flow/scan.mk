@@ -4,6 +4,9 @@ SCAN_NETLIST ?= build/scan/ost_scan.v
 SCAN_CHAINS = build/scan/chains.json
 SCAN_OUT = build/scan_procedure
 SCAN_PROCEDURE ?= $(SCAN_OUT)/ost_scan.json
+SCAN_EXEMPT ?= flow/scan_exempt.tsv
+SCAN_WORK ?= build/scan
+XPROP_DESIGN ?= design.json
 
 SCAN_LIBERTY = $(foreach lib,$(SLOW_LIB_FILES),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 
@@ -14,7 +17,7 @@ PROCEDURE_STEP = $(if $(filter $(SCAN_OUT)/ost_scan.json,$(SCAN_PROCEDURE)),scan
 
 scan-procedure:
 	test -f $(SCAN_CHAINS) || { echo "$(SCAN_CHAINS) missing"; exit 1; }
-	python3 scripts/scan_procedure.py --chains $(SCAN_CHAINS) --liberty $(SCAN_LIBERTY) \
+	python3 scripts/scan_procedure.py --chains $(SCAN_CHAINS) --exempt $(SCAN_EXEMPT) --liberty $(SCAN_LIBERTY) \
 	  --json $(SCAN_OUT)/ost_scan.json --stil $(SCAN_OUT)/ost_scan.stil
 
 scan-netlist:
@@ -28,9 +31,9 @@ scan-netlist:
 
 scan-check: $(PROCEDURE_STEP) scan-netlist
 	mkdir -p $(SCAN_OUT)
-	python3 scripts/check_chains.py --chains $(SCAN_PROCEDURE) --netlist $(SCAN_NETLIST)
-	! python3 scripts/check_chains.py --chains tests/cases/chains_bad.json > build/scan/check_bad.log
-	grep -q 'no lockup' build/scan/check_bad.log
+	python3 scripts/check_chains.py --chains $(SCAN_PROCEDURE) --exempt $(SCAN_EXEMPT) --netlist $(SCAN_NETLIST)
+	! python3 scripts/check_chains.py --chains tests/cases/chains_bad.json > $(SCAN_WORK)/check_bad.log
+	grep -q 'no lockup' $(SCAN_WORK)/check_bad.log
 	! python3 scripts/check_chains.py --chains tests/cases/chains_procedure_parity.json > $(SCAN_OUT)/check_parity.log
 	grep -q 'chain 3: stated inverted end to end' $(SCAN_OUT)/check_parity.log
 
@@ -40,18 +43,19 @@ scan-table:
 
 scan-sim: $(PROCEDURE_STEP) scan-netlist
 	mkdir -p $(SCAN_OUT)
-	scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --procedure $(SCAN_PROCEDURE)
-	! scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --procedure $(SCAN_PROCEDURE) --out build/scan/sim_swapped \
-	  --mutate tests/cases/scan_swapped_flops.json > build/scan/sim_swapped.log
-	@grep -q 'differs after load' build/scan/sim_swapped.log
+	scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --procedure $(SCAN_PROCEDURE) --out $(SCAN_WORK)/sim
+	! scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --procedure $(SCAN_PROCEDURE) --out $(SCAN_WORK)/sim_swapped \
+	  --mutate tests/cases/scan_swapped_flops.json > $(SCAN_WORK)/sim_swapped.log
+	@grep -q 'differs after load' $(SCAN_WORK)/sim_swapped.log
 	! scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --procedure $(SCAN_PROCEDURE) --out $(SCAN_OUT)/sim_scan_en_low \
 	  --mutate tests/cases/scan_shift_scan_en_low.json --patterns 1 > $(SCAN_OUT)/sim_scan_en_low.log
 	@grep -q 'differs after load' $(SCAN_OUT)/sim_scan_en_low.log
 
 xprop:
-	scripts/xprop_check
-	scripts/xprop_check --case tests/cases/xprop_unknown_input.json --out build/scan/xprop/unknown_input --expect-fail
-	scripts/xprop_check --netlist $(SYNTH_NETLIST) --out build/scan/xprop/synth
+	scripts/xprop_check --design $(XPROP_DESIGN) --out $(SCAN_WORK)/xprop/rtl
+	scripts/xprop_check --design $(XPROP_DESIGN) --case tests/cases/xprop_unknown_input.json \
+	  --out $(SCAN_WORK)/xprop/unknown_input --expect-fail
+	scripts/xprop_check --design $(XPROP_DESIGN) --netlist $(SYNTH_NETLIST) --out $(SCAN_WORK)/xprop/synth
 
 xprop-placed: scan-netlist
-	scripts/xprop_check --netlist $(SCAN_NETLIST) --out build/scan/xprop/placed
+	scripts/xprop_check --design $(XPROP_DESIGN) --netlist $(SCAN_NETLIST) --out $(SCAN_WORK)/xprop/placed

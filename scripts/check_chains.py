@@ -213,17 +213,17 @@ def check_netlist(description, path, top):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", default=str(ROOT / "build/scan/chains.json"))
-    parser.add_argument("--exempt", default=str(ROOT / "flow/scan_exempt.tsv"))
+    parser.add_argument("--exempt", nargs="+", default=[str(ROOT / "flow/scan_exempt.tsv")])
     parser.add_argument("--netlist")
     parser.add_argument("--top", default="ost")
     args = parser.parse_args()
 
-    for path in (args.chains, args.exempt, args.netlist):
+    for path in (args.chains, *args.exempt, args.netlist):
         if path and not Path(path).is_file():
             print(f"check chains: FAIL, missing {path}")
             return 1
     description = json.loads(Path(args.chains).read_text())
-    faults = check_description(description, read_exempt(args.exempt))
+    faults = check_description(description, [pattern for path in args.exempt for pattern in read_exempt(path)])
     if "modes" in description:
         faults += check_procedure(description)
     if args.netlist:

@@ -23,5 +23,12 @@ set pixels 700
 if {[info exists ::env(PICTURE_PIXELS)]} {
   set pixels $::env(PICTURE_PIXELS)
 }
-set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / double($pixels)}] $::env(PICTURE)
+# PICTURE_AREA (x0 y0 x1 y1 in um) draws a part of the block
+set area [[ord::get_db_block] getBBox]
+set box [list [ord::dbu_to_microns [$area xMin]] [ord::dbu_to_microns [$area yMin]] \
+  [ord::dbu_to_microns [$area xMax]] [ord::dbu_to_microns [$area yMax]]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set box $::env(PICTURE_AREA)
+}
+set height [expr {[lindex $box 3] - [lindex $box 1]}]
+save_image -area $box -resolution [expr {$height / double($pixels)}] $::env(PICTURE)

@@ -170,6 +170,15 @@ def reset_sync_ports(design):
 def hold_of(flop, resets, sync_ports, pins):
     name, reason = flop["name"], flop["reason"]
     named = [port for port in resets if re.search(rf"\b{port}\b", reason)]
+    cleared = re.search(r"cleared in Test-Logic-Reset while (\w+) holds the TAP there", reason)
+    if cleared and cleared.group(1) in resets and not re.search(r"\$_[A-Z]+_[PN][PN][01]", name):
+        port = cleared.group(1)
+        for mode, values in pins.items():
+            if values.get(port) != 0:
+                raise SystemExit(f"scan procedure: {name} is not held, {port} is not 0 in {mode}")
+        return {"by": port, "level": 0, "value": 0,
+                "how": f"cleared at every falling tck edge while {port} at 0 holds the TAP in Test-Logic-Reset, "
+                       "unknown until the first falling edge"}
     if named:
         port = named[0]
         polarity = re.search(r"\$_[A-Z]+_[PN]([PN])([01])", name)
@@ -335,7 +344,8 @@ def build(args):
     procedure = {"generated": GENERATED,
                  "sources": {"chains": relative(chains_path),
                              "chains_sha256": hashlib.sha256(chains_path.read_bytes()).hexdigest(),
-                             "exempt": relative(args.exempt),
+                             "exempt": relative(args.exempt[0]) if len(args.exempt) == 1 else
+                             [relative(path) for path in args.exempt],
                              "constraints": [relative(constraints / name) for name in
                                              ("shift.sdc", "capture.sdc", "scan_idle.sdc")],
                              "liberty": sorted({Path(path).name for path in args.liberty})},
@@ -487,14 +497,14 @@ def stil_text(procedure):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--chains", default=str(ROOT / "build/scan/chains.json"))
-    parser.add_argument("--exempt", default=str(ROOT / "flow/scan_exempt.tsv"))
+    parser.add_argument("--exempt", nargs="+", default=[str(ROOT / "flow/scan_exempt.tsv")])
     parser.add_argument("--constraints", default=str(ROOT / "constraints"))
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files that hold the scan cells")
     parser.add_argument("--json", default=str(ROOT / "build/scan_procedure/ost_scan.json"))
     parser.add_argument("--stil")
     args = parser.parse_args()
 
-    for path in [args.chains, args.exempt, *args.liberty]:
+    for path in [args.chains, *args.exempt, *args.liberty]:
         if not Path(path).is_file():
             print(f"scan procedure: FAIL, missing {path}")
             return 1

@@ -130,18 +130,20 @@ early: $(RESULTS_DIR)/2_place.odb
 
 # The bad cases must fail, or the check has lost its teeth. The check reads
 # the placed design as built and never remakes it.
+FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_place.def
 check-floorplan:
-	@test -f $(RESULTS_DIR)/2_place.def || { echo "check-floorplan: $(RESULTS_DIR)/2_place.def missing"; exit 1; }
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS_DIR)/2_place.def
-	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS_DIR)/2_place.def \
+	@test -f $(FLOORPLAN_DEF) || { echo "check-floorplan: $(FLOORPLAN_DEF) missing"; exit 1; }
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN_DEF)
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN_DEF) \
 	  tests/cases/floorplan_bad.json > $(LOGS)/check_floorplan_bad.log 2>&1
-	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(RESULTS_DIR)/2_place.def \
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN_DEF) \
 	  tests/cases/outline_first_netlist.json > $(LOGS)/check_floorplan_outline.log 2>&1
 	@grep -q '^FAIL  utilization .* at the start' $(LOGS)/check_floorplan_outline.log
 	grep '^sources' signoff/ost.bumps.toml | cmp - $(RESULTS_DIR)/power_sources.toml
 
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
+include eco/eco.mk tools/eco.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \
@@ -196,13 +198,29 @@ equiv-layout: $(RESULTS_DIR)/2_place.odb
 
 include model/murphi/model.mk
 
+# The function checks of release 1.0 and of the ECO's patched copy run side by side.
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+.PHONY: ci-function ci-eco-function
 ci:
-	$(SIGNOFF) run signoff/ost.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+	$(MAKE) -j2 ci-function ci-eco-function
+	$(MAKE) eco-tap-rtl
 	$(MAKE) place
 	$(MAKE) gate check-floorplan scan-check
 	$(MAKE) equiv-layout
 	$(SIGNOFF) run signoff/ost.toml --early $(RESULTS_DIR)/2_place.def --out build/ci/early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
+
+ci-function:
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/ost.toml --only $(FUNCTION_CHECKS) --out build/ci/function > build/ci/function.log 2>&1 \
+	  || { cat build/ci/function.log; exit 1; }
+	cat build/ci/function.log
+
+ci-eco-function: eco-src
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/ost_tap.toml --only $(FUNCTION_CHECKS) --out build/ci/eco_function > build/ci/eco_function.log 2>&1 \
+	  || { cat build/ci/eco_function.log; exit 1; }
+	cat build/ci/eco_function.log
 
 clean-pnr:
 	rm -rf $(RESULTS_DIR)

@@ -264,6 +264,8 @@ The ``bist`` mode reads the same files as ``func`` and differs only in the value
 Paths inside one clock
 ======================
 
+In release 1.1 the instruction register and the start and mask flops of the TAP take the falling edge of ``tck``. The constraints did not change for it. The exception of ``crossings.sdc`` 15 and 16 still names the mask flops and covers the same 13 endpoints, now launched by the falling edge, and the paths between the falling-edge flops and the rest of the TAP are timed as they are, in half a ``tck`` period (``make eco-tck-paths`` lists the worst of each edge pair).
+
 No exception of these files is a multicycle path or a false path between registers of one clock. Each hold check that is dropped belongs to a path that crosses between two clocks, starts at an input port that has no input delay in that mode, or ends at an output port that has no output delay in it. The clocks column of the exception report shows this for every constraint. No proof or testbench assertion is therefore needed, and none exists. The testbench (``tb/ost_tb.sv``) checks the block at its ports, and the single assertion of the RTL (``record_store.sv``) concerns the drain select. The held-data crossings (the TAP mask, the ring frame and the register read data) rest on the handshakes described above. The ring and BIST runs of the testbench exercise them, but no assertion checks that the held fields stay still.
 
 Reports

@@ -88,7 +88,7 @@ Each mode's file holds the clocks, uncertainty, case analysis (the 13 collar sel
      - +4,551.03 and +4,551.03 ps
      - +12.17 and +12.18 ps
 
-Every figure agrees within 0.32 ps. At the typical corner, which the views do not cover, setup differs by 1.39 ps, because sign-off picks its reference register at each corner alone and one file must serve all of them.
+Every figure agrees within 0.32 ps. At the typical corner, which the views do not cover, setup differs by 1.39 ps, because sign-off picks its reference register at each corner alone and one file must serve all of them. ``make handoff-timing`` judges the slow and fast corners against a tolerance of 1 ps and prints the typical corner's difference as a figure, which fails nothing.
 
 Clocks and resets
 =================
@@ -131,7 +131,7 @@ Each reset is active low and may be asserted at any time. It is released in step
 TAP
 ===
 
-``tdo`` changes on the rising edge of ``tck``. IEEE 1149.1 expects it to change on the falling edge, so the chip's TAP (or its ``tdo`` multiplexer) must retime it onto the falling edge of ``tck``. The block's instruction and BIST registers also update on the rising edge that enters Update-IR or Update-DR, half a cycle before the standard's falling edge. The BIST start register is cleared by ``trst_n`` alone, so BIST cannot start while ``trst_n`` is low whether or not ``tck`` runs.
+``tdo`` changes on the rising edge of ``tck`` in both releases. IEEE 1149.1 expects it to change on the falling edge, so the chip's TAP (or its ``tdo`` multiplexer) must retime it onto the falling edge of ``tck``. In release 1.0 the instruction and BIST registers update on the rising edge that enters Update-IR or Update-DR, half a cycle before the standard's falling edge. Release 1.1 updates them on the falling edge, as the standard names it (see Release 1.1). The BIST start register is cleared by ``trst_n`` alone, so BIST cannot start while ``trst_n`` is low whether or not ``tck`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -151,6 +151,19 @@ TAP
    * - ``BYPASS``
      - 0b1111 and every unlisted code
      - 1 bit
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. Its views stand in ``build/eco/handoff/`` with the same file names, written by ``make eco-views`` by the same recipe as release 1.0's, and replace every view of release 1.0.
+
+What the chip sees differently:
+
+* The instruction register and the start and mask of ``BIST_CTRL`` take a new value on the falling edge of ``tck`` in Update-IR or Update-DR, and return to IDCODE and 0 on the falling edge in Test-Logic-Reset, as IEEE 1149.1 names it. A BIST run therefore starts half a ``tck`` period later than in release 1.0, measured from the same scan.
+* A ``trst_n`` pulse between the rising edge that enters Update-DR and the falling edge that follows leaves the start bit at 0. In release 1.0 the start bit was already set by then, and the pulse aborted the run that it had begun.
+* The 13 mask flops are off the scan chains, chains 4, 5 and 6 hold 624, 622 and 625 flops, and chain 6 is inverted end to end. The pattern generator must read release 1.1's ``ost_scan.json`` or ``ost_scan.stil``.
+
+What it does not see: ``tdo`` still changes on the rising edge and must still be retimed, and the ports, pin shapes, pin order, outline and scan ports are those of release 1.0, which sign-off's frozen check holds. ``ost.lef``, ``ost_pins.csv``, ``ost_bist.svf`` and the shift constraints are byte for byte those of release 1.0. The other constraint files differ only in the register that stands for the mean ``tck`` arrival.
 
 Scan
 ====
@@ -222,7 +235,7 @@ The die is 248.076 x 154.980 um. Signals use M1 to M7, and M8 and M9 carry power
 Known limits
 ============
 
-* ``tdo`` changes on the rising edge of ``tck`` and must be retimed by the chip (see TAP).
+* ``tdo`` changes on the rising edge of ``tck`` and must be retimed by the chip (see TAP), in both releases.
 * At most four completely filled orders with an answer outstanding have their exchange entry released at once. A fifth keeps its entry until its answer.
 * A stale answer in the four cycles after its slot is reserved again is reported as a state error rather than a stale handle.
 * SRAM timing, power and drop figures are estimates, because the fakeram views have a typical corner and placeholder power.

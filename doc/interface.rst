@@ -585,7 +585,30 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register. Capture-IR loa
      - 0b1111 and every unlisted code
      - 1 bit, captures 0
 
-``tdo`` changes on the rising edge of ``tck``. A chip's TAP retimes it onto the falling edge.
+The controller, the instruction shift stage, the data shift register and ``tdo`` change on the rising edge of ``tck``. The instruction register and the update stage of ``BIST_CTRL`` (start and mask) change on the falling edge of ``tck``, as IEEE 1149.1 names it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - controller state at the falling edge
+     - instruction register
+     - start and mask
+   * - Update-IR
+     - takes the instruction shift stage
+     - unchanged
+   * - Update-DR with ``BIST_CTRL`` selected
+     - unchanged
+     - take bits 13 and 12:0 of the data shift register
+   * - Test-Logic-Reset
+     - IDCODE
+     - 0
+   * - any other
+     - unchanged
+     - unchanged
+
+``trst_n`` low sets the instruction register to IDCODE and clears the start bit at once, with or without ``tck``, and the mask at the next falling edge. A value written by Update-IR is in force for a Capture-DR that follows at once, and one written by Update-DR for a Capture-DR reached straight through Select-DR-Scan. The core takes the start bit through a two-flop synchronizer on ``core_clk``, so a run begins, and ``cli_ready`` and ``exc_ready`` fall, a few ``core_clk`` cycles after the falling edge in Update-DR, never before it. A ``trst_n`` pulse between the rising edge that enters Update-DR and the falling edge that follows leaves the start bit at 0, so no run begins. Release 1.0 wrote these registers on the rising edge that enters Update-IR or Update-DR, half a ``tck`` period earlier; release 1.1 writes them as above.
+
+``tdo`` changes on the rising edge of ``tck`` in every release. Its output budget is half the ``tck`` period, and a value launched on the falling edge would reach the chip's capturing edge with none of it left, so a chip's TAP retimes ``tdo`` onto the falling edge.
 
 Memory BIST
 ===========

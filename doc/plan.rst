@@ -296,10 +296,19 @@ Each BIST group stays under half of the functional peak's SRAM power, and the lo
 
 Starting BIST raises ``hold``: the links close, events in flight finish and their reports leave. The run starts once the pipelines, the forwarding buffer, the back-pointer queue and the formatter are empty. At the end every index valid bit is cleared and the records are initialised, because the test overwrote the keys.
 
+Test access port
+================
+
+The controller, the instruction shift stage, the data shift register and ``tdo`` run on the rising edge of ``tck``. In release 1.1 the instruction register and the update stage of ``BIST_CTRL`` (start and mask) are written on the falling edge, in Update-IR, Update-DR and Test-Logic-Reset, as the interface document gives. Every path between the two edges has half the ``tck`` period (20 ns) and is timed as it is, with no exception. The start and mask still reach the core through the start bit's synchronizer, so nothing changes on the core side.
+
+ASAP7 has no falling-edge flop with an asynchronous clear. The instruction and start registers, which ``trst_n`` must clear with ``tck`` stopped, are therefore ``DFFASRHQNx1`` flops clocked through one ``INVx1`` on ``tck`` placed beside them. A synchronous clear would leave a start bit set while ``tck`` is stopped, and a second clock port would change the pin list. The mask has no asynchronous clear and uses ``DFFLQNx1``. The inverter adds about 10 ps to the clock of five flops in a 40 ns period.
+
+Release 1.1 is an ECO on the routed database of release 1.0 (``make eco``). The RTL and testbench changes are a patch in ``eco/``, applied to a copy, so ``make`` still rebuilds release 1.0 from the frozen RTL.
+
 Scan
 ====
 
-Full scan uses ASAP7's SDFH flops, swapped in after the floorplan. The flops are stitched after global placement in placement order into 16 chains, one per tester channel, with lengths within 1%, and a ``DLLx1`` lockup latch wherever a chain changes clock. Every flop is scanned, including the pass-through stages and the ring and TCK domains, except the reset synchronizers and the TAP controller's state, instruction and BIST start registers. Clock gates take ``scan_en`` as test enable. SDFHx1 has only an inverted output, so chains invert. The chain description that the flow writes lists the chains, their order, lengths, inversions and lockups, and the flops left out.
+Full scan uses ASAP7's SDFH flops, swapped in after the floorplan. The flops are stitched after global placement in placement order into 16 chains, one per tester channel, with lengths within 1%, and a ``DLLx1`` lockup latch wherever a chain changes clock. Every flop is scanned, including the pass-through stages and the ring and TCK domains, except the reset synchronizers and the TAP controller's state, instruction and BIST start registers, and in release 1.1 the BIST mask. A falling-edge flop could only stand at the head of a chain, and there it would take ``scan_in`` at the falling edge, half a period after the rising edge, which is exactly where the ``scan_in`` budget lets the tester change it. The mask is held off the chains instead. In the scan modes ``trst_n`` holds the TAP in Test-Logic-Reset, which clears the mask at every falling edge, and the TAP's own tests reach it through ``BIST_CTRL``. Release 1.1 keeps the chains within 1% by moving four flops from the end of chain 4 to the head of chain 5 and three from the head of chain 6 to the end of chain 5's ``core_clk`` part. Clock gates take ``scan_en`` as test enable. SDFHx1 has only an inverted output, so chains invert. The chain description that the flow writes lists the chains, their order, lengths, inversions and lockups, and the flops left out.
 
 Floorplan
 =========

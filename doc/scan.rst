@@ -245,6 +245,49 @@ Thirteen flops are left off the chains, as ``flow/scan_exempt.tsv`` lists.
 
 Because ``trst_n`` is held low, the TAP cannot load BIST controls during test, and the BIST start stays clear.
 
+Release 1.1
+===========
+
+The ECO of release 1.1 moves the TAP's instruction, start and mask registers to the falling edge of ``tck`` (see the plan). The mask's 13 flops were scanned in release 1.0 and are left off the chains in 1.1, as ``eco/scan_exempt.tsv`` lists, because a falling-edge flop at the head of a chain would take ``scan_in`` at the edge where its budget lets the tester change it. They are held as below, and the chain description of the ECO (``build/eco/scan/chains.json``, written by ``eco/chains.py``) lists them with the other unscanned flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - how they are held
+     - value
+   * - ``u_tap.mask_q[12:0]``
+     - 13
+     - cleared at every falling edge of ``tck`` while ``trst_n`` at 0 holds the TAP in Test-Logic-Reset
+     - 0 from the first falling edge, unknown before it
+
+To keep the lengths within 1%, four flops at the end of chain 4 move to the head of chain 5, and the first three flops of chain 6 move to the end of chain 5's ``core_clk`` part, ahead of its lockup latch. Eighteen scan inputs are rewired and no cell moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - release 1.0
+     - release 1.1
+   * - 0 to 3, 7 to 15
+     - 628
+     - 628
+   * - 4
+     - 628
+     - 624
+   * - 5
+     - 628 (``core_clk`` 0 to 523, ``tck`` 524 to 627)
+     - 622 (``core_clk`` 0 to 530, ``tck`` 531 to 621)
+   * - 6
+     - 628
+     - 625
+   * - total
+     - 10,048
+     - 10,035
+
+``load_unload`` still shifts 628 cycles. Chain 6 now has an odd number of inverting cells, so it is inverted end to end, which ``ost_scan.json`` and ``ost_scan.stil`` of release 1.1 state. The lockup latch of chain 5 now follows ``u_md_pass.first_data_q[96]`` (position 530). ``make eco-views`` writes the procedure of release 1.1 into ``build/eco/handoff``.
+
 Checks
 ======
 

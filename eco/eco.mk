@@ -22,6 +22,9 @@ eco-src:
 	sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC).new/design.json
 	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 
+# The sub-makes that run release 1.0's recipes on the ECO's layout name its
+# files with their own rules, so these stand only in the top make.
+ifeq ($(RESULTS_DIR),$(ECO_START))
 # synthesis of the patched rtl
 eco-synth: $(ECO_SYNTH_DIR)/ost.v
 $(ECO_SYNTH_DIR)/synth.sum: eco-src
@@ -39,9 +42,6 @@ $(ECO_DIR)/scan/chains.json: $(ECO_START_CHAINS) eco/chains.py eco/scan_exempt.t
 	python3 eco/chains.py --chains $(ECO_START_CHAINS) --exempt eco/scan_exempt.tsv --cell $(ECO_OFF_CELL) --clock tck/fall \
 	  --json $@ --tcl $(ECO_DIR)/scan/moves.tcl
 
-# The sub-makes that run release 1.0's recipes on the ECO's layout name its
-# files with their own rules, so these stand only in the top make.
-ifeq ($(RESULTS_DIR),$(ECO_START))
 # edits, placement of the new cells and global route on release 1.0's routed database
 eco-place: $(ECO_PNR)/1_eco_place.odb
 $(ECO_STAMPS)/place.sum: $(ECO_DIR)/patch.tcl $(ECO_DIR)/scan/chains.json FORCE

@@ -15,3 +15,19 @@ ost,setup_slack_ns,0.048064
 ost,synth_cells,46976
 ost,timed_endpoints,88610
 ost,wire_length_um,631605
+ost_tap,bench_bist_cycles,10298
+ost_tap,bench_events_per_cycle,1.515
+ost_tap,bench_fill_latency_cycles,7
+ost_tap,cell_area_um2,8944.98
+ost_tap,core_area_um2,36724.3
+ost_tap,die_area_um2,38446.8
+ost_tap,excepted_endpoints,15850
+ost_tap,exceptions,38
+ost_tap,hold_slack_ns,0.012175
+ost_tap,max_delays_ns,56.176
+ost_tap,period_ns,1.176
+ost_tap,power_mw,90.9465
+ost_tap,setup_slack_ns,0.049742
+ost_tap,synth_cells,49148
+ost_tap,timed_endpoints,88558
+ost_tap,wire_length_um,631646

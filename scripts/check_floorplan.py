@@ -207,9 +207,10 @@ for net_name in ("VDD", "VSS"):
                 supply_layers.add(box.getTechLayer().getName())
 check({"M8", "M9"} <= supply_layers, f"supply mesh on {', '.join(sorted(supply_layers))}")
 
-# scan chains, traced from each scan input through buffers and lockup latches
-def followers(net):
-    """Scan inputs, latches and ports that a net reaches, through buffers."""
+# scan chains, traced from each scan input through buffers, the inverter pairs
+# that repair adds after placement, and lockup latches
+def followers(net, inverted=False):
+    """Scan inputs, latches and ports that a net reaches, through buffers and inverter pairs."""
     found = []
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
@@ -217,16 +218,16 @@ def followers(net):
         inst = iterm.getInst()
         cell = inst.getMaster().getName()
         pin = iterm.getMTerm().getName()
-        if pin == "SI" and cell.startswith("SDF"):
+        if pin == "SI" and cell.startswith("SDF") and not inverted:
             found.append(("flop", inst))
-        elif pin == "D" and (cell.startswith("DLLx") or cell.startswith("DHLx")):
+        elif pin == "D" and (cell.startswith("DLLx") or cell.startswith("DHLx")) and not inverted:
             found.append(("latch", inst))
-        elif cell.startswith(("BUF", "HB")):
+        elif cell.startswith(("BUF", "HB", "INV")):
             output = next(term for term in inst.getITerms() if term.isOutputSignal())
             if output.getNet() is not None:
-                found.extend(followers(output.getNet()))
+                found.extend(followers(output.getNet(), inverted ^ cell.startswith("INV")))
     for bterm in net.getBTerms():
-        if bterm.getName().startswith("scan_out"):
+        if bterm.getName().startswith("scan_out") and not inverted:
             found.append(("port", bterm))
     return found
 

@@ -103,7 +103,8 @@ proc walk_tree {port} {
 proc latency {pin clock edge corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
   set mark [expr {$edge eq "rise" ? "^" : "v"}]
-  set edge_time [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]
+  # the waveform is held in seconds, the report in the user's unit
+  set edge_time [sta::time_sta_ui [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]]
   foreach line [split $text \n] {
     if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] \
           -> name line_mark rise_early rise_late fall_early fall_late]} {

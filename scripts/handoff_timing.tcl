@@ -83,15 +83,105 @@ report_checks -path_delay min -digits 3
 
 set worst [dict create setup [sta::time_sta_ui [sta::worst_slack_cmd max]] \
   hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# reference registers
+# Both files count port budgets from a register near its clock's mean arrival,
+# and sign-off picks its own at each corner. Where the two registers differ,
+# a port path's slack moves by the difference of their arrivals, which is
+# shown and taken out of the comparison.
+proc reference_pins {path pattern} {
+  set pins {}
+  if {![file exists $path]} {
+    return $pins
+  }
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp -- $pattern $line -> clock pin] && ![dict exists $pins $clock]} {
+      dict set pins $clock $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+# clock arrival of the rising edge at a register's clock pin, late for setup and early for hold
+proc arrival {pin clock side} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (\S+):(\S+) } [string trim $line] -> name early late] && $name eq $clock} {
+      set value [expr {$side eq "setup" ? $late : $early}]
+      if {[string is double -strict $value]} {
+        return $value
+      }
+    }
+  }
+  return ""
+}
+
+set own_pins [reference_pins $::env(HANDOFF_SDC) {-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]}]
+set signoff_pins {}
+if {[file extension $reference] eq ".json"} {
+  set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+  set signoff_pins [reference_pins [file join [file dirname $reference] timing $mode $corner_tag effective.sdc] \
+    {-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]}]
+}
+
+proc offset {side} {
+  global own_pins signoff_pins
+  set path [lindex [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] -group_path_count 1 \
+    -sort_by_slack] 0]
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  # a port path without a clock, such as one held only by a maximum delay, counts from no register
+  if {[get_property $start direction] eq "input"} {
+    set clock [get_property $path startpoint_clock]
+    set sign 1
+  } elseif {[get_property $end direction] eq "output"} {
+    set clock [get_property $path endpoint_clock]
+    set sign -1
+  } else {
+    return [list 0.0 ""]
+  }
+  if {$clock eq "NULL" || $clock eq ""} {
+    return [list 0.0 ""]
+  }
+  set clock [get_name $clock]
+  if {![dict exists $own_pins $clock] || ![dict exists $signoff_pins $clock]} {
+    return [list 0.0 ""]
+  }
+  set own [dict get $own_pins $clock]
+  set theirs [dict get $signoff_pins $clock]
+  if {$own eq $theirs} {
+    return [list 0.0 ""]
+  }
+  set own_arrival [arrival $own $clock $side]
+  set their_arrival [arrival $theirs $clock $side]
+  if {$own_arrival eq "" || $their_arrival eq ""} {
+    result FAIL "no $side arrival at the reference register $own or $theirs of $clock"
+  }
+  set value [expr {$sign * ($their_arrival - $own_arrival)}]
+  return [list $value [format "sign-off counts %s from %s, %+.2f ps" $clock $theirs $value]]
+}
+
 set verdict PASS
 set parts {}
+set notes {}
 foreach side {setup hold} {
   set value [dict get $worst $side]
   set target [dict get $expected $mode $corner $side]
-  set gap [expr {abs($value - $target)}]
+  lassign [offset $side] shift note
+  set gap [expr {abs($value - $shift - $target)}]
   if {$gap > $tolerance} {
     set verdict FAIL
   }
-  lappend parts [format "%s %.2f ps against %.2f (%.2f apart)" $side $value $target $gap]
+  if {$note eq ""} {
+    lappend parts [format "%s %.2f ps against %.2f (%.2f apart)" $side $value $target $gap]
+  } else {
+    lappend parts [format "%s %.2f ps against %.2f (%.2f apart, %.2f from the same reference register)" \
+      $side $value $target [expr {abs($value - $target)}] $gap]
+    lappend notes "$side: $note"
+  }
 }
-result $verdict "[join $parts {, }]; reference: $source"
+result $verdict "[join $parts {, }][expr {[llength $notes] ? " ([join $notes {; }])" : ""}]; reference: $source"

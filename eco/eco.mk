@@ -169,3 +169,13 @@ eco-tck-paths:
 	  done; \
 	done > $(TCK_PATHS)
 	cat $(TCK_PATHS)
+
+# the cells that the ECO added, gave a new master or removed, near the TAP
+ECO_PICTURE_AREA ?= 82 46 101 60
+.PHONY: eco-picture
+eco-picture:
+	@mkdir -p $(ECO_DIR)/reports
+	$(KLAYOUT) -zz -r eco/picture.py -rd start=$(ECO_START)/final.def -rd final=$(ECO_PNR)/final.def \
+	  -rd lefs="$(SC_LEF)" -rd area="$(ECO_PICTURE_AREA)" -rd out=$(abspath $(ECO_DIR))/reports/tap.png -rd width=900 \
+	  > $(ECO_DIR)/reports/picture.log 2>&1 || { tail -5 $(ECO_DIR)/reports/picture.log; exit 1; }
+	grep '^eco-picture:' $(ECO_DIR)/reports/picture.log

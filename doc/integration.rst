@@ -88,7 +88,7 @@ Each mode's file holds the clocks, uncertainty, case analysis (the 13 collar sel
      - +4,551.03 and +4,551.03 ps
      - +12.17 and +12.18 ps
 
-Every figure agrees within 0.32 ps. At the typical corner, which the views do not cover, setup differs by 1.39 ps, because sign-off picks its reference register at each corner alone and one file must serve all of them. ``make handoff-timing`` judges the slow and fast corners against a tolerance of 1 ps and prints the typical corner's difference as a figure, which fails nothing.
+Every figure agrees within 0.32 ps. At the typical corner, which the views do not cover, setup differs by 1.39 ps, because sign-off picks its reference register at each corner alone and one file must serve all of them. ``make handoff-timing`` judges the slow and fast corners against a tolerance of 1 ps and prints the typical corner's difference as a figure, which fails nothing. Where sign-off counts a port path's budget from another register near the mean than the file does, the check shows the difference of the two registers' arrivals and judges the rest. For release 1.0 that difference is the whole 0.32 ps at SS and 1.39 ps at the typical corner, and for release 1.1 it is 2.00 ps at SS, because sign-off's nearest register changed while the file's did not.
 
 Clocks and resets
 =================
@@ -123,6 +123,11 @@ Clocks and resets
      - 63.4, 64.9, 65.8 ps
      - 4.7, 2.4 ps
      - 3
+   * - ``tck``, release 1.1 (run 011)
+     - 96.3, 102.1, 132.2 ps
+     - 63.3, 65.9, 81.2 ps
+     - 35.9, 17.9 ps
+     - 3 to 4
 
 The top's clock must reach each pin with no more skew to the neighbouring blocks' registers than the chip's own budget allows, counting the block's mean insertion delay above.
 

@@ -301,7 +301,7 @@ Test access port
 
 The controller, the instruction shift stage, the data shift register and ``tdo`` run on the rising edge of ``tck``. In release 1.1 the instruction register and the update stage of ``BIST_CTRL`` (start and mask) are written on the falling edge, in Update-IR, Update-DR and Test-Logic-Reset, as the interface document gives. Every path between the two edges has half the ``tck`` period (20 ns) and is timed as it is, with no exception. The start and mask still reach the core through the start bit's synchronizer, so nothing changes on the core side.
 
-ASAP7 has no falling-edge flop with an asynchronous clear. The instruction and start registers, which ``trst_n`` must clear with ``tck`` stopped, are therefore ``DFFASRHQNx1`` flops clocked through one ``INVx1`` on ``tck`` placed beside them. A synchronous clear would leave a start bit set while ``tck`` is stopped, and a second clock port would change the pin list. The mask has no asynchronous clear and uses ``DFFLQNx1``. The inverter adds about 10 ps to the clock of five flops in a 40 ns period.
+ASAP7 has no falling-edge flop with an asynchronous clear. The instruction and start registers, which ``trst_n`` must clear with ``tck`` stopped, are therefore ``DFFASRHQNx1`` flops clocked through one ``INVx1`` on ``tck`` placed beside them. A synchronous clear would leave a start bit set while ``tck`` is stopped, and a second clock port would change the pin list. The mask has no asynchronous clear and uses ``DFFLQNx1``. The inverter brings the five flops' clock edge about 30 ps later than the rest of the ``tck`` tree at the slow corner (36 ps of skew across ``tck``, against a period of 40 ns), which the half-period paths absorb.
 
 Release 1.1 is an ECO on the routed database of release 1.0 (``make eco``). The RTL and testbench changes are a patch in ``eco/``, applied to a copy, so ``make`` still rebuilds release 1.0 from the frozen RTL.
 

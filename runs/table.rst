@@ -120,6 +120,16 @@ over the core without fill.
      - 0
      - 21,070 (57%)
      - SIGNOFF PASS, whole run (+48.1 / +12.2 ps); release run SIGNOFF PASS, every fault caught
+   * - `011 <011-tap-eco.rst>`_
+     - 2a144e4
+     - ECO on run 010's routed database to GDS, and from a clean checkout
+     - +31.5
+     - 0
+     - +27.4 / +10.6
+     -
+     - 0
+     - 21,070 (57%)
+     - ``ost_tap``: SIGNOFF PASS, whole run (+49.7 / +12.2 ps); release run SIGNOFF PASS, both faults caught
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.

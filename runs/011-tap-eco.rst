@@ -29,6 +29,21 @@ Synthesis of the patched copy gave 49,148 cells against 46,976 for the frozen RT
 
 The instruction and start flops keep ``DFFASRHQNx1``, which has the asynchronous clear that ``trst_n`` needs, clocked through one ``INVx1`` on the ``tck`` leaf net that served most of them, as synthesis maps a falling-edge flop with a clear. The mask flops become ``DFFLQNx1`` in the place of their ``SDFHx1``. A falling-edge flop at the head of a chain would take ``scan_in`` at the falling edge, where the locked budget of half the shift period lets the tester change it, so the mask flops leave the chains as the other TAP registers did. Four flops from the end of chain 4 go to the head of chain 5, and the first three of chain 6 go ahead of chain 5's lockup latch, so the lengths stay within 1% (622 to 628). No cell moved for that.
 
+Update test
+===========
+
+``tb/tap_update_tb.sv`` (in the patch) drives the TAP through the ports and checks an IR update followed at once by a DR scan, Update-DR leaving straight to Select-DR-Scan, a BIST start written by Update-DR with the links still open at the falling edge and closing within 12 core cycles after it, the results read back per macro, and a ``trst_n`` pulse between the rising edge into Update-DR and the falling edge, which must start no run and forget no order. ``tb/tap_update_probe.sv``, bound to the TAP in the team's own runs, compares the update registers with the interface document's table at every edge of ``tck``. ``make eco-tap-rtl`` and ``make eco-tap-bench`` run both. On release 1.0's RTL::
+
+    BENCH ERROR at 14880000 ps: case c, links shut 14.500 ns before the falling edge in Update-DR
+    BENCH ERROR at 36560000 ps: case d, links shut 5.356 ns after the rising edge that entered Update-DR
+    BENCH ERROR at 36570000 ps: case d, fill after the TAP reset reported f3c0000000000042, the order was forgotten
+    BENCH FAIL case c, links shut 14.500 ns before the falling edge in Update-DR (3 failures)
+    ERROR: build/eco/src/tb/tap_update_probe.sv:38: tap_update_probe: rising tck edge into state d: instruction_q 0010, expected 0001 (violation 2)
+
+On release 1.0's routed netlist the bench fails on the same cases (``links shut 14.490 ns before``), and on the ECO's RTL and routed netlist it passes (``case c: links shut 5.492 ns (4.7 core cycles) after the falling edge in Update-DR``, 5.502 ns on the netlist). Sign-off runs the bench as an extra bench of ``signoff/ost_tap.toml`` for coverage and mutants.
+
+The twelve runs of the design's own bench are the same, but one of its tasks changed. ``bist_control`` returned at the falling edge in Update-DR and the link monitor took the links' closing a few cycles later for a reopen with events in flight, so the bist and resets runs failed on the patched RTL. The task now waits 20 core cycles after writing a start, and a run is timed from the write as before.
+
 Frozen check
 ============
 
@@ -49,7 +64,7 @@ Frozen check
      - the fan-in of the 18 registers as synthesis wrote it: 45 inverters (39 on register outputs, 5 inside the logic and the clock inverter), 19 ``AO32x1`` enables and six gates of the state decode
    * - ``cells_removed``
      - 30, at most 30
-     - gates of the old fan-in with no load left (the decode of the next state into Update-IR and Update-DR, and the old enables); the rest of the old fan-in also serves other logic
+     - gates of the old fan-in with no load left, 14 of them ``AO32x1`` enables; the rest of the old fan-in also serves other logic
    * - ``cells_resized``
      - 13, at most 13
      - the mask flops, ``SDFHx1`` to ``DFFLQNx1``
@@ -58,7 +73,7 @@ Frozen check
      - every cell but the new ones was locked while they were legalized
    * - ``nets_rerouted``
      - 208, at most 208
-     - nets routed differently from release 1.0: the script took the wires off or created 172 nets whose pins changed (the new and old fan-in, 18 scan inputs, the mask flops' clock and enable nets), and the detailed router laid neighbours again around them
+     - nets routed differently from release 1.0: the script took the wires off or created 172 nets whose pins changed (the new and old fan-in, 18 scan inputs, and every net of the mask flops, whose cell changed), and the detailed router laid neighbours again around them
 
 The goals equal what this patch needs, so a rebuild that reaches further fails.
 
@@ -119,6 +134,11 @@ Three of the project's checks had faults that the ECO showed and that release 1.
 The hand-off timing then stood 2.00 ps of setup apart from sign-off in func, capture and bist at SS, against a tolerance of 1 ps. Sign-off had counted the ``core_clk`` budgets from ``u_exchange_pipe.s5_data[125]``, not from ``u_client_pipe.s4_data[30]`` as for release 1.0, and the hand-off SDC counts them from ``u_register_file.g_counter[2].high_next_q[6]`` in both releases. The ``core_clk`` tree and its registers are the same, and the two registers' late arrivals differ by 1.7 ps at SS, so sign-off's choice of the register nearest the mean turned on a small change in the extraction of the rerouted neighbourhood. Its choice was taken as given and not traced further. The check now reads sign-off's reference register from its constraints, shows the difference of the two registers' arrivals, and judges what is left::
 
     handoff-timing: PASS func slow setup 47.74 ps against 49.74 (2.00 apart, 0.00 from the same reference register), hold 30.62 ps against 30.62 (0.00 apart) (setup: sign-off counts core_clk from u_exchange_pipe.s5_data[125]$_DFF_P_/CLK, -2.00 ps)
+
+CI
+==
+
+``.ci/run`` on a fresh clone of commit 92f8d21 with an empty ``HOME`` printed ``ci: 9 passed, 0 failed`` in 858 s. The function checks of release 1.0 and of the ECO's copy ran side by side (mutants 326 and 340 s), followed by the update test on both releases' RTL, the flow through placement, the placement gate, the floorplan and chain checks, the two-step equivalence and the early sign-off.
 
 Before and after
 ================
@@ -187,7 +207,7 @@ Before and after
      - 88,610 and 15,886
      - 88,558 and 15,850
 
-``make eco-tck-paths`` times both releases' hand-off views with the func constraints. The paths between the two edges have half the ``tck`` period, less the inverter and the tree, and no exception covers them. The 17 more BIST cycles are the half ``tck`` period by which the start now comes later. The bench times a run from the scan that writes it. The mask flops lost their scan input and enable pins, and fewer endpoints are timed and excepted. Setup at SS and TT moved by 1.7 and 1.9 ps with sign-off's reference register (shown for SS above), on the same path.
+``make eco-tck-paths`` times both releases' hand-off views with the func constraints. The paths between the two edges have half the ``tck`` period, less the inverter and the tree, and no exception covers them. The 17 more BIST cycles are the half ``tck`` period by which the start now comes later. The bench times a run from the scan that writes it. ``make exceptions`` on the ECO's layout shows where the endpoints went. Every mode has 13 endpoints fewer, the enable pins of the mask flops' old scan cells. The update decode now reads the present state, not the next one, so ``tms`` no longer reaches the 18 update registers, and the two exceptions of ``shift.sdc`` on the functional inputs (lines 29 and 30) cover 1,558 endpoints in place of 1,576, which makes 36 excepted endpoints fewer. The exception on the mask (``crossings.sdc`` 15 and 16) still covers the same 13 endpoints, ``u_mbist.mask_q[*]/D``. Setup at SS and TT moved by 1.7 and 1.9 ps with sign-off's reference register (shown for SS above), on the same path.
 
 .. image:: 011-tap-eco.png
 
@@ -198,5 +218,4 @@ Not run
 
 * ``make signoff`` of release 1.0 from a clean checkout (its DEF and netlist were compared instead, as above).
 * A pattern generator on release 1.1's STIL file, and a simulation of capture.
-* ``make exceptions`` on the ECO's layout, so the fewer timed and excepted endpoints are not split by constraint.
 * Global routing of the ECO wrote no congestion map of its own (it reroutes 172 nets incrementally), so the table gives no overflow.

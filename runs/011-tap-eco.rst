@@ -101,7 +101,13 @@ The same four mutants survive as in release 1.0, none of them in the TAP. The re
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ost_tap: 31 passed; not applicable: antenna, rebuilt, levels
 
-That checkout's synthesized netlists, release 1.0's ``final.def`` and the ECO's ``final.def``, netlist, Liberty, constraints, LEF and scan procedure are byte for byte those of the working tree. Its GDS and SPEF differ only in their date records. ``make signoff`` of release 1.0 was not run again: release 1.0's ``final.def`` and synthesized netlist were compared instead, and equal those of run 010.
+That checkout's synthesized netlists, release 1.0's ``final.def`` and the ECO's ``final.def``, netlist, Liberty, constraints, LEF and scan procedure are byte for byte those of the working tree, and release 1.0's ``final.def`` and synthesized netlist equal those of run 010. Its GDS and SPEF differ only in their date records. ``make signoff`` of release 1.0 was then run again in the same checkout, pulled to commit 92f8d21 (later commits change own checks' scripts and records only, and no layout stage was remade), 3,022 s, exit 0::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 30 s
+    SIGNOFF PASS ost: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+and every own check of release 1.0 passed after it, the hand-off timing among them with no ignored error (``handoff-timing: PASS func slow setup 47.74 ps against 48.06 (0.32 apart, 0.00 from the same reference register)``).
 
 The first whole run stopped in coverage and mutants. Verilator could not compile the coverage build of the new testbench (``__Vfork_1__sync`` was not declared), which its ``fork ... join`` inside a task caused. The test now notes the falling edge in a process of its own and judges the links after the scan, and checks the same bound.
 
@@ -216,6 +222,5 @@ The picture (``make eco-picture``) shows the TAP's part of the west half: the ad
 Not run
 =======
 
-* ``make signoff`` of release 1.0 from a clean checkout (its DEF and netlist were compared instead, as above).
 * A pattern generator on release 1.1's STIL file, and a simulation of capture.
 * Global routing of the ECO wrote no congestion map of its own (it reroutes 172 nets incrementally), so the table gives no overflow.

@@ -1,6 +1,6 @@
-=====================
+=======================
 Jewelwing-OST interface
-=====================
+=======================
 
 The order state tracker ``ost`` takes client events on one 128-bit valid/ready link and exchange events on another, keeps the state of up to 1,024 orders, and sends reports to the risk gate on a third link. It also carries the trigger block's market-data bus through two register stages, answers register accesses from the 200 MHz register ring, and is tested through full scan and a TAP that runs memory BIST. This document gives everything that can be seen at the ports and in the registers, in enough detail to verify the block from.
 

@@ -1,6 +1,6 @@
-=================
+==================
 Jewelwing-OST plan
-=================
+==================
 
 Jewelwing-OST is the order state tracker of an exchange-gateway ASIC. It takes client events from the south edge and exchange events from the north edge, keeps the state of up to 1,024 live orders in 13 single-port SRAMs, and sends reports to the risk gate on the south edge. It also carries the trigger block's 256-bit market-data bus from west to east through two register stages, serves the 200 MHz register ring, and is tested through full scan, memory BIST and an IEEE 1149.1 TAP. The block is implemented flat in ASAP7 as one level named ``ost``, whose top module is ``ost``.
 

@@ -143,7 +143,7 @@ check-floorplan:
 
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
-include eco/eco.mk tools/eco.mk
+include eco/eco.mk tools/eco.mk eco/spare.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \

@@ -5,6 +5,7 @@ import sys
 import pya
 
 # Run by KLayout with -rd start=, final= (DEF files), lefs=, area= ("x0 y0 x1 y1" in um), out= and width=.
+# With -rd focus=PREFIX the window is instead the cells of that name prefix, with a margin of 2 um.
 
 
 def fail(message):
@@ -50,8 +51,23 @@ def components(path):
     return placed
 
 
+def box(master, x, y):
+    width, height = sizes.get(master, (0.0, 0.0))
+    return pya.DBox(x, y, x + width, y + height)
+
+
 before = components(start)
 after = components(final)
+focus = globals().get("focus", "")
+if focus:
+    focused = pya.DBox()
+    for name, (master, x, y) in after.items():
+        if name.startswith(focus):
+            focused += box(master, x, y)
+    if focused.empty():
+        fail(f"no cell is named {focus}*")
+    focused = focused.enlarged(2.0, 2.0)
+    area = f"{focused.left:.3f} {focused.bottom:.3f} {focused.right:.3f} {focused.top:.3f}"
 x0, y0, x1, y1 = (float(value) for value in area.split())
 window = pya.DBox(x0, y0, x1, y1)
 
@@ -74,11 +90,6 @@ added = layer("cells added", 0xD62728, 0x8B0000)
 resized = layer("cells given a new master", 0x1F77B4, 0x0B2540)
 removed = layer("cells removed", None, 0x000000)
 texts = layer("text", 0x0B2540, 0x0B2540)
-
-
-def box(master, x, y):
-    width, height = sizes.get(master, (0.0, 0.0))
-    return pya.DBox(x, y, x + width, y + height)
 
 
 counts = {"added": 0, "resized": 0, "removed": 0}
@@ -104,9 +115,11 @@ if not any(counts.values()):
 print(f"eco-picture: {counts['added']} added, {counts['resized']} given a new master, "
       f"{counts['removed']} removed in the window")
 
-# legend under the window
-swatch = 0.45
-for number, label in enumerate(["unchanged cells", "cells added", "cells given a new master", "cells removed"]):
+# legend under the window, for the kinds that it shows
+shown_kinds = {"cells added": "added", "cells given a new master": "resized", "cells removed": "removed"}
+labels = ["unchanged cells"] + [label for label, kind in shown_kinds.items() if counts[kind]]
+swatch = max(0.45, (x1 - x0) / 80) if x1 - x0 >= 15 else (x1 - x0) / 40
+for number, label in enumerate(labels):
     x = x0 + (number % 2) * 0.55 * (x1 - x0)
     y = y0 - 2 * swatch - (number // 2) * 2 * swatch
     canvas.shapes(layers[label]).insert(pya.DBox(x, y, x + swatch, y + swatch))
@@ -114,6 +127,7 @@ for number, label in enumerate(["unchanged cells", "cells added", "cells given a
     text.size = swatch
     text.font = 2
     texts.insert(text)
+rows = (len(labels) + 1) // 2
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -133,7 +147,7 @@ for number, fill, frame in styles:
         node.fill_color = fill
         node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
-shown = pya.DBox(x0, y0 - 5 * swatch, x1, y1).enlarged(0.5, 0.5)
+shown = pya.DBox(x0, y0 - (1 + 2 * rows) * swatch, x1, y1).enlarged(0.5, 0.5)
 pixels = int(width)
 view.save_image_with_options(out, pixels, round(pixels * shown.height() / shown.width()), 2, 2, 0, shown, False)
 if not os.path.isfile(out) or os.path.getsize(out) == 0:

@@ -99,5 +99,5 @@ foreach net [$block getNets] {
   }
 }
 puts "spare: $new_nets tie nets to route"
-global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/1_spare_place_congestion.rpt
+global_route -end_incremental -verbose
 save_stage 1_spare_place

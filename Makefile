@@ -143,7 +143,7 @@ check-floorplan:
 
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
-include eco/eco.mk tools/eco.mk eco/spare.mk
+include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \
@@ -204,11 +204,12 @@ FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) -j2 ci-function ci-eco-function
 	$(MAKE) eco-tap-rtl
+	$(MAKE) spare-check-cases
 	$(MAKE) place
 	$(MAKE) gate check-floorplan scan-check
 	$(MAKE) equiv-layout
 	$(SIGNOFF) run signoff/ost.toml --early $(RESULTS_DIR)/2_place.def --out build/ci/early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function:
 	@mkdir -p build/ci

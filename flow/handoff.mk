@@ -85,7 +85,7 @@ handoff-timing: $(HANDOFF_JUDGED) $(HANDOFF_TYPICAL)
 HANDOFF_DEF ?= $(RESULTS_DIR)/final.def
 PYTHON_EXE ?= python3
 VIEWS_LOGS = $(HANDOFF_CHECK)/views_check
-VIEWS_STEPS = lef gds $(foreach corner,slow fast,netlist_$(corner) liberty_$(corner))
+VIEWS_STEPS = lef gds $(foreach corner,slow fast,netlist_$(corner) liberty_$(corner)) $(if $(SPARE_LIST),spares)
 
 views_sta = VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(HANDOFF_VIEWS) VIEWS_WORK=$(VIEWS_LOGS) \
   VIEWS_SDC=$(HANDOFF_OUT)/constraints/func.sdc VIEWS_SPEF=$(HANDOFF_VIEWS)/ost_$(2).spef \
@@ -94,7 +94,7 @@ views_sta = VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(HANDOFF_VIEWS) VIEWS_W
 
 views-check:
 	@for file in $(addprefix $(HANDOFF_VIEWS)/,ost.v ost.lef ost.gds ost_slow.lib ost_fast.lib ost_slow.spef \
-	  ost_fast.spef) $(HANDOFF_DEF) $(HANDOFF_OUT)/constraints/func.sdc; do \
+	  ost_fast.spef) $(HANDOFF_DEF) $(HANDOFF_OUT)/constraints/func.sdc $(SPARE_LIST); do \
 	  test -f $$file || { echo "$$file missing"; exit 1; }; \
 	done
 	rm -rf $(VIEWS_LOGS) && mkdir -p $(VIEWS_LOGS)/bad
@@ -104,6 +104,8 @@ views-check:
 	$(PYTHON_EXE) scripts/check_views.py gds $(HANDOFF_VIEWS)/ost.gds $(HANDOFF_VIEWS)/ost.lef \
 	  > $(VIEWS_LOGS)/gds.log 2>&1 || status=1; \
 	$(foreach corner,slow fast,$(call views_sta,netlist,$(corner)) $(call views_sta,liberty,$(corner))) \
+	$(if $(SPARE_LIST),python3 scripts/check_views.py spares $(SPARE_LIST) $(HANDOFF_DEF) \
+	  > $(VIEWS_LOGS)/spares.log 2>&1 || status=1;) \
 	for step in $(VIEWS_STEPS); do \
 	  echo "$$step"; \
 	  grep -E '^(read|pass|FAIL|check_views) ' $(VIEWS_LOGS)/$$step.log || echo "FAIL  $$step reported nothing"; \

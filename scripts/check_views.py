@@ -133,6 +133,125 @@ def check_gds(arguments):
           f"against the abstract's {width:.3f} x {height:.3f} um")
 
 
+# hand-off spare list against the layout
+SPARE_COLUMNS = ["instance", "master", "x_um", "y_um", "orient", "ties", "group"]
+
+
+# statements of the named DEF sections, and the UNITS line with no section
+def def_statements(path, sections):
+    section = None
+    tokens = []
+    with open(path) as layout:
+        for line in layout:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if section is None:
+                if words[0] in sections:
+                    section = words[0]
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    yield None, words
+                continue
+            if words[:2] == ["END", section]:
+                section = None
+                continue
+            tokens.extend(words)
+            if tokens[-1].endswith(";"):
+                yield section, tokens
+                tokens = []
+
+
+def check_spares(arguments):
+    import json
+
+    with open(arguments.plan) as plan_file:
+        prefix = json.load(plan_file)["prefix"]
+    try:
+        rows = [line.rstrip("\n").split("\t") for line in open(arguments.list) if not line.startswith("#")]
+    except OSError as error:
+        raise SystemExit(f"FAIL  cannot read {arguments.list}: {error.strerror}")
+    header, rows = (rows[0], rows[1:]) if rows else ([], [])
+    listed = {}
+    malformed = []
+    for row in rows:
+        try:
+            ties = dict(item.split("=", 1) for item in row[5].split()) if row[5] != "-" else {}
+            entry = (row[1], float(row[2]), float(row[3]), row[4], ties, row[6])
+        except (IndexError, ValueError):
+            malformed.append("\t".join(row))
+            continue
+        listed.setdefault(row[0], []).append(entry)
+        if len(row) != len(SPARE_COLUMNS):
+            malformed.append("\t".join(row))
+    print(f"read  {arguments.list}: {len(rows)} rows, {len({entries[0][5] for entries in listed.values()})} groups")
+
+    if not os.path.isfile(arguments.def_file):
+        raise SystemExit(f"FAIL  cannot read {arguments.def_file}")
+    units = None
+    placed = {}
+    connections = {}
+    for section, tokens in def_statements(arguments.def_file, ("COMPONENTS", "NETS")):
+        if section is None:
+            units = int(tokens[3])
+        elif section == "COMPONENTS":
+            name = tokens[1].replace("\\", "")
+            if name.startswith(prefix) or name in listed:
+                status = next((index for index, token in enumerate(tokens) if token in ("PLACED", "FIXED")), None)
+                placed[name] = (tokens[2], None if status is None else
+                                (int(tokens[status + 2]), int(tokens[status + 3]), tokens[status + 5]))
+        else:
+            end = next((index for index, token in enumerate(tokens) if token in ("+", ";")), len(tokens))
+            for index in range(2, end - 3):
+                if tokens[index] == "(" and tokens[index + 3] == ")":
+                    name = tokens[index + 1].replace("\\", "")
+                    if name in listed:
+                        connections.setdefault(name, {})[tokens[index + 2]] = tokens[1]
+    if units is None:
+        raise SystemExit(f"FAIL  {arguments.def_file} has no UNITS")
+    spares = sorted(name for name in placed if name.startswith(prefix))
+    print(f"read  {arguments.def_file}: {len(spares)} components named {prefix}*")
+    # tie nets of the list and the layout
+    tie_nets = {net for entries in listed.values() for entry in entries for net in entry[4].values()}
+    tie_nets |= {net for name, (master, _) in placed.items() if master.startswith("TIE")
+                 for net in connections.get(name, {}).values()}
+
+    check(header == SPARE_COLUMNS and not malformed and rows,
+          f"the list has the columns {' '.join(SPARE_COLUMNS)} and {len(rows)} rows"
+          + (f" (cannot read: {'; '.join(malformed[:3])})" if malformed else ""))
+    doubled = sorted(name for name, entries in listed.items() if len(entries) > 1)
+    check(not doubled, "each cell is listed once" + (f" (twice: {', '.join(doubled[:5])})" if doubled else ""))
+    missing = sorted(name for name in listed if name not in placed)
+    check(not missing, f"every one of {len(listed)} listed cells is in the layout"
+          + (f" (missing: {', '.join(missing[:5])})" if missing else ""))
+    differ = []
+    for name, entries in sorted(listed.items()):
+        if name not in placed:
+            continue
+        master, x, y, orient, ties, _ = entries[0]
+        layout_master, place = placed[name]
+        if layout_master != master:
+            differ.append(f"{name} is {layout_master}, listed {master}")
+        elif place is None:
+            differ.append(f"{name} is not placed")
+        elif abs(place[0] - x * units) > 0.5 or abs(place[1] - y * units) > 0.5 or place[2] != orient:
+            differ.append(f"{name} at ({place[0] / units}, {place[1] / units}) {place[2]}, "
+                          f"listed ({x}, {y}) {orient}")
+    check(not differ, "each listed cell has the layout's master, place and orientation"
+          + (f" (differ: {'; '.join(differ[:5])})" if differ else ""))
+    wired = []
+    for name, entries in sorted(listed.items()):
+        ties = entries[0][4]
+        layout_ties = {pin: net for pin, net in connections.get(name, {}).items() if net in tie_nets}
+        if name in placed and (layout_ties != ties):
+            wired.append(f"{name} has {' '.join(f'{pin}={net}' for pin, net in sorted(layout_ties.items())) or '-'}, "
+                         f"listed {' '.join(f'{pin}={net}' for pin, net in sorted(ties.items())) or '-'}")
+    check(not wired, f"each listed cell has the layout's connections to the {len(tie_nets)} tie nets"
+          + (f" (differ: {'; '.join(wired[:5])})" if wired else ""))
+    unlisted = [name for name in spares if name not in listed]
+    check(not unlisted, f"every one of {len(spares)} components named {prefix}* is listed"
+          + (f" (unlisted: {', '.join(unlisted[:5])})" if unlisted else ""))
+
+
 parser = argparse.ArgumentParser()
 views = parser.add_subparsers(dest="view", required=True)
 lef_view = views.add_parser("lef")
@@ -141,8 +260,13 @@ lef_view.add_argument("def_file")
 gds_view = views.add_parser("gds")
 gds_view.add_argument("gds")
 gds_view.add_argument("lef")
+spares_view = views.add_parser("spares")
+spares_view.add_argument("list")
+spares_view.add_argument("def_file")
+spares_view.add_argument("--plan", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco",
+                                                        "spare_plan.json"))
 arguments = parser.parse_args(sys.argv[1:])
 
-{"lef": check_lef, "gds": check_gds}[arguments.view](arguments)
+{"lef": check_lef, "gds": check_gds, "spares": check_spares}[arguments.view](arguments)
 print(f"check_views {arguments.view}: {len(failures)} failed")
 sys.exit(1 if failures else 0)

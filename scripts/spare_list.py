@@ -1,0 +1,131 @@
+import json
+import os
+import re
+import sys
+
+COLUMNS = ("instance", "master", "x_um", "y_um", "orient", "ties", "group")
+USAGE = "usage: spare_list.py LAYOUT.def PLAN.json LIST.tsv"
+
+
+def fail(message):
+    sys.exit(f"spare-list: FAIL {message}")
+
+
+# units, spare components and the nets on their pins, in database units
+def read_layout(path, prefix):
+    units = None
+    components = {}
+    pins = {}
+    section = None
+    statement = []
+    connecting = False
+    net = None
+    try:
+        stream = open(path)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    with stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] and words[0].startswith("#"):
+                continue
+            if section is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = int(words[3])
+                elif words[:1] in (["COMPONENTS"], ["NETS"]):
+                    section = words[0]
+                continue
+            if words[:2] == ["END", section]:
+                section = None
+                continue
+            if section == "COMPONENTS":
+                # statements over several lines
+                statement.extend(words)
+                if not statement or statement[-1] != ";" and not statement[-1].endswith(";"):
+                    continue
+                tokens, statement = statement, []
+                if tokens[0] != "-":
+                    fail(f"{path}: cannot read the component {' '.join(tokens[:3])}")
+                name = tokens[1].replace("\\", "")
+                if not name.startswith(prefix):
+                    continue
+                place = next((index for index, word in enumerate(tokens) if word in ("PLACED", "FIXED")), None)
+                if place is None:
+                    fail(f"{path}: {name} is not placed")
+                components[name] = (tokens[2], int(tokens[place + 2]), int(tokens[place + 3]), tokens[place + 5])
+            else:
+                # pins up to the first + or ;
+                if words[:1] == ["-"] and net is None:
+                    net, connecting, words = words[1], True, words[2:]
+                if connecting:
+                    for index, word in enumerate(words):
+                        if word in ("+", ";") or word.startswith(";"):
+                            connecting = False
+                            break
+                        if word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                            inst = words[index + 1].replace("\\", "")
+                            if inst.startswith(prefix):
+                                pins[(inst, words[index + 2])] = net
+                if line.rstrip().endswith(";"):
+                    net, connecting = None, False
+    if units is None:
+        fail(f"{path}: no UNITS DISTANCE MICRONS")
+    return units, components, pins
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit(USAGE)
+    layout, plan_path, out_path = sys.argv[1:]
+    try:
+        with open(plan_path) as stream:
+            plan = json.load(stream)
+        prefix = plan["prefix"]
+        members = [(tie["cell"], tie["master"], None, tie["pin"]) for tie in (plan["ties"]["hi"], plan["ties"]["lo"])]
+        members += [(spare["cell"], spare["master"], spare["inputs"], None) for spare in plan["spares"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read the plan {plan_path}: {error!r}")
+    units, components, pins = read_layout(layout, prefix)
+    if not components:
+        fail(f"no component named {prefix}* in {layout}")
+
+    rule = re.compile(r"^" + re.escape(prefix) + r"(\d{2})_(.+)$")
+    groups = {}
+    for name in components:
+        match = rule.match(name)
+        if not match or match.group(2) not in {cell for cell, *_ in members}:
+            fail(f"{name} is no cell of the plan")
+        groups.setdefault(match.group(1), set()).add(match.group(2))
+
+    decimals = len(str(units - 1))
+    rows = []
+    for number in sorted(groups):
+        group = f"{prefix}{number}"
+        for cell, master, inputs, tie_pin in members:
+            name = f"{group}_{cell}"
+            if name not in components:
+                fail(f"{name} is missing from {layout}")
+            found, x, y, orient = components[name]
+            if found != master:
+                fail(f"{name} is {found}, not {master}")
+            connected = []
+            for pin in (inputs or {tie_pin: None}):
+                if (name, pin) not in pins:
+                    fail(f"{name}/{pin} is on no net")
+                connected.append(f"{pin}={pins[(name, pin)]}")
+            rows.append((name, master, f"{x / units:.{decimals}f}", f"{y / units:.{decimals}f}", orient,
+                         " ".join(connected), number))
+
+    os.makedirs(os.path.dirname(os.path.abspath(out_path)), exist_ok=True)
+    with open(out_path + ".new", "w") as out:
+        out.write(f"# generated by scripts/spare_list.py from {layout} and {plan_path}: "
+                  f"{len(groups)} groups, {len(rows)} cells\n")
+        out.write("\t".join(COLUMNS) + "\n")
+        for row in rows:
+            out.write("\t".join(row) + "\n")
+    os.replace(out_path + ".new", out_path)
+    print(f"spare-list: {out_path}, {len(groups)} groups, {len(rows)} cells")
+
+
+if __name__ == "__main__":
+    main()

@@ -141,7 +141,7 @@ def read_netlist(path, top):
     return cells, aliases
 
 
-def check_netlist(description, path, top):
+def check_netlist(description, path, top, exempt):
     cells, aliases = read_netlist(path, top)
     faults = []
     readers = {}
@@ -204,7 +204,9 @@ def check_netlist(description, path, top):
         _, nets = reach(net)
         if port not in nets and not any(driven_ports.get(end) == port for end in nets):
             faults.append(f"chain {index}: {port} is not driven by the last flop")
-    unchained = scan_cells - chained
+    # spare scan cells wait off the chains, each under an exempt pattern
+    unchained = {name for name in scan_cells - chained
+                 if not any(re.fullmatch(pattern, name) for pattern in exempt)}
     if unchained:
         faults.append(f"{len(unchained)} scan flops are on no chain, such as {sorted(unchained)[0]}")
     return faults
@@ -223,11 +225,12 @@ def main():
             print(f"check chains: FAIL, missing {path}")
             return 1
     description = json.loads(Path(args.chains).read_text())
-    faults = check_description(description, [pattern for path in args.exempt for pattern in read_exempt(path)])
+    exempt = [pattern for path in args.exempt for pattern in read_exempt(path)]
+    faults = check_description(description, exempt)
     if "modes" in description:
         faults += check_procedure(description)
     if args.netlist:
-        faults += check_netlist(description, args.netlist, args.top)
+        faults += check_netlist(description, args.netlist, args.top, exempt)
 
     lengths = [chain["length"] for chain in description["chains"]]
     lockups = sum(chain["lockups"] for chain in description["chains"])

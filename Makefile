@@ -131,6 +131,7 @@ early: $(RESULTS_DIR)/2_place.odb
 # The bad cases must fail, or the check has lost its teeth. The check reads
 # the placed design as built and never remakes it.
 FLOORPLAN_DEF ?= $(RESULTS_DIR)/2_place.def
+check-floorplan: export SCAN_EXEMPT := $(SCAN_EXEMPT)
 check-floorplan:
 	@test -f $(FLOORPLAN_DEF) || { echo "check-floorplan: $(FLOORPLAN_DEF) missing"; exit 1; }
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(FLOORPLAN_DEF)

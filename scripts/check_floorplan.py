@@ -256,11 +256,18 @@ for index in range(CHAINS):
     if end != f"scan_out[{index}]":
         broken.append(f"scan_in[{index}]")
     lengths.append(length)
-scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF"))
+# scan cells that the exemption tables hold off the chains, such as spares
+exempt = [line.split("\t")[0] for path in os.environ.get("SCAN_EXEMPT", "flow/scan_exempt.tsv").split()
+          for line in open(path).read().splitlines() if line.strip()]
+scan_cells = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")]
+held_off = [name for name in scan_cells
+            if name not in chained and any(fnmatch.fnmatchcase(name, pattern) for pattern in exempt)]
+scan_flops = len(scan_cells) - len(held_off)
 check(not broken, f"{CHAINS} chains from scan_in to scan_out{' (broken: ' + ', '.join(broken) + ')' if broken else ''}")
 spread = (max(lengths) - min(lengths)) / max(max(lengths), 1)
 check(spread <= CHAIN_SPREAD, f"chain lengths {min(lengths)} to {max(lengths)}, within {100 * CHAIN_SPREAD:g}%")
-check(len(chained) == scan_flops, f"{len(chained)} of {scan_flops} scan flops on a chain")
+check(len(chained) == scan_flops, f"{len(chained)} of {scan_flops} scan flops on a chain"
+      f"{f', {len(held_off)} more held off by the exemption tables' if held_off else ''}")
 
 print(f"check_floorplan: {len(failures)} failed")
 sys.exit(1 if failures else 0)

@@ -15,6 +15,22 @@ ost,setup_slack_ns,0.048064
 ost,synth_cells,46976
 ost,timed_endpoints,88610
 ost,wire_length_um,631605
+ost_spare,bench_bist_cycles,10298
+ost_spare,bench_events_per_cycle,1.515
+ost_spare,bench_fill_latency_cycles,7
+ost_spare,cell_area_um2,9078.51
+ost_spare,core_area_um2,36724.3
+ost_spare,die_area_um2,38446.8
+ost_spare,excepted_endpoints,15850
+ost_spare,exceptions,38
+ost_spare,hold_slack_ns,0.012175
+ost_spare,max_delays_ns,56.176
+ost_spare,period_ns,1.176
+ost_spare,power_mw,90.948
+ost_spare,setup_slack_ns,0.050047
+ost_spare,synth_cells,49148
+ost_spare,timed_endpoints,88558
+ost_spare,wire_length_um,632450
 ost_tap,bench_bist_cycles,10298
 ost_tap,bench_events_per_cycle,1.515
 ost_tap,bench_fill_latency_cycles,7

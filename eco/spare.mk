@@ -6,6 +6,7 @@ SPARE_STAMPS = $(SPARE_PNR)/stamps
 SPARE_LOGS = $(SPARE_PNR)/logs
 SPARE_PLAN = eco/spare_plan.json
 SPARE_GROUPS = $(SPARE_DIR)/groups.tcl
+SPARE_PREFIX = spare_g
 
 .PHONY: spare-place spare-route spare
 
@@ -68,7 +69,7 @@ SPARE_OWN = $(SPARE_VIEWS) HANDOFF_REPORT=$(SPARE_SIGNOFF)/report.json SYNTH_NET
   NETLIST=$(ECO_SYNTH_DIR)/ost.v XPROP_DESIGN=$(ECO_SRC)/design.json \
   SCAN_DB=$(SPARE_PNR)/final.odb SCAN_NETLIST=$(SPARE_DIR)/scan/ost_final.v SCAN_PROCEDURE=$(SPARE_HANDOFF)/ost_scan.json \
   IR_DIR=$(SPARE_DIR)/ir IR_POWER=$(SPARE_DIR)/ir/instances.tsv FLOORPLAN_DEF=$(SPARE_PNR)/final.def \
-  CLOCKS_DIR=$(SPARE_DIR)/reports/clocks CLOCKS_UNBUILT_DB=$(ECO_START)/2_place.odb \
+  CLOCKS_DIR=$(SPARE_DIR)/reports/clocks CLOCKS_UNBUILT_DB=$(ECO_START)/2_place.odb CLOCKS_TIED_OFF='$(SPARE_PREFIX)*' \
   SVF_DIR=$(SPARE_DIR)/svf SVF_NETLIST=$(SPARE_HANDOFF)/ost.v \
   SIGNOFF_TIMING=$(SPARE_SIGNOFF)/timing PATHS_DIR=$(SPARE_DIR)/reports/signoff_paths
 spare-signoff: spare-views

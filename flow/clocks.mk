@@ -3,7 +3,9 @@ CLOCKS_DIR ?= build/reports/clocks
 CLOCKS_DB ?= $(RESULTS_DIR)/final.odb
 CLOCKS_UNBUILT_DB ?= $(RESULTS_DIR)/2_place.odb
 CLOCK_CASE ?=
-CLOCKS_ENV = SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 SRAM_CLOCK_PINS=13
+CLOCKS_TIED_OFF ?=
+CLOCKS_ENV = SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 SRAM_CLOCK_PINS=13 \
+  $(if $(CLOCKS_TIED_OFF),CLOCKS_TIED_OFF="$(CLOCKS_TIED_OFF)")
 
 # A placed database without a tree and a database with one SRAM clock pin
 # taken off must both fail, or the check has lost its teeth.
@@ -21,6 +23,9 @@ clock-tree:
 	! $(CLOCKS_ENV) INPUT_DB=$(CLOCKS_DB) CLOCK_CASE=tests/cases/clock_tree_sram_off.tcl CLOCKS_DIR=$(CLOCKS_DIR)/sram_off \
 	  $(PNR) scripts/clock_tree.tcl > $(CLOCKS_DIR)/sram_off/tree.log 2>&1
 	grep -q '^clock-tree: FAIL core_clk has 12 SRAM clock pins' $(CLOCKS_DIR)/sram_off/tree.log
+	$(if $(CLOCKS_TIED_OFF),! $(CLOCKS_ENV) CLOCKS_TIED_OFF= INPUT_DB=$(CLOCKS_DB) CLOCKS_DIR=$(CLOCKS_DIR)/tied_off \
+	  $(PNR) scripts/clock_tree.tcl > $(CLOCKS_DIR)/tied_off.log 2>&1)
+	$(if $(CLOCKS_TIED_OFF),grep -q '^clock-tree: FAIL .* is reached by no clock' $(CLOCKS_DIR)/tied_off.log)
 
 # A flop clocked through logic must fail the trace.
 clock-gating:

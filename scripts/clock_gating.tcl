@@ -83,6 +83,7 @@ proc trace_clock {iterm} {
 # flops and latches
 set flops {}
 set latches {}
+set tied_off 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[master_kind [$inst getMaster]] ne "register"} {
     continue
@@ -96,6 +97,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   if {[llength $clock_pins] != 1} {
     fail "$name ([[$inst getMaster] getName]) has [llength $clock_pins] clock pins"
+    continue
+  }
+  if {[clock_tied_off $inst]} {
+    incr tied_off
     continue
   }
   lassign [trace_clock [lindex $clock_pins 0]] domain gate problem
@@ -113,6 +118,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $flops] == 0} {
   fail "no flops found"
+}
+if {$tied_off > 0} {
+  puts "clock-gating: $tied_off registers with their clock tied off ($::env(CLOCKS_TIED_OFF)), not counted"
 }
 
 # shares by domain and unit

@@ -287,10 +287,19 @@ foreach clock [all_clocks] {
 }
 
 # clock pins that no clock reaches
+set tied_off 0
 foreach pin [all_registers -clock_pins] {
   if {![dict exists $clocked [get_full_name $pin]]} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    if {$inst ne "NULL" && [clock_tied_off $inst]} {
+      incr tied_off
+      continue
+    }
     fail "[get_full_name $pin] is reached by no clock"
   }
+}
+if {$tied_off > 0} {
+  puts "clock-tree: $tied_off register clock pins tied off ($::env(CLOCKS_TIED_OFF)), on no clock tree"
 }
 
 # tables

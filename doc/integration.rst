@@ -170,6 +170,39 @@ What the chip sees differently:
 
 What it does not see: ``tdo`` still changes on the rising edge and must still be retimed, and the ports, pin shapes, pin order, outline and scan ports are those of release 1.0, which sign-off's frozen check holds. ``ost.lef``, ``ost_pins.csv``, ``ost_bist.svf`` and the shift constraints are byte for byte those of release 1.0. The other constraint files differ only in the register that stands for the mean ``tck`` arrival.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with 71 groups of spare cells added to its routed layout, so that a later logic fix can be made in the metal layers alone. The groups, their cells and how each input is held are given in *Jewelwing-OST plan* (Spare cells). Its views stand in ``build/spare/handoff/`` with the same file names, written by ``make spare-views`` by the same recipe as release 1.0's, and replace every view of release 1.1. They add one file, ``ost_spares.tsv``.
+
+The block's function, ports, pin shapes, pin order, outline, scan chains and clock trees are those of release 1.1, which sign-off's frozen check holds, and no cell of release 1.1 moved or changed its master. The netlist and the layout gain 994 cells and 142 tie nets, all named ``spare_g*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column of ``ost_spares.tsv``
+     - contents
+   * - ``instance``
+     - ``spare_gNN_CELL``, with ``NN`` the group and ``CELL`` the plan's name of the cell
+   * - ``master``
+     - the library cell
+   * - ``x_um``, ``y_um``, ``orient``
+     - lower-left corner and orientation in the layout
+   * - ``ties``
+     - each input pin and the tie net it is on (``A=spare_g07_lo``), or for a tie cell its output and net
+   * - ``group``
+     - ``NN``
+
+``scripts/spare_list.py`` writes the list from the final DEF, and ``make views-check`` reads it back against that DEF.
+
+A metal-only fix takes a spare as follows:
+
+1. Choose a complete group near the logic to be changed. Every standard cell lies within 24.8 um of one (run 012).
+2. Cut each input that the fix uses from its tie net, and route it and the spare's output to their new nets. Only wires and vias on M1 to M7 change.
+3. Leave every input that the fix does not use on a tie, at the level its function needs. An ``AOI22`` used as an ``AOI21`` moves ``B2`` from ``spare_gNN_lo`` to ``spare_gNN_hi``, for example. No input may float, and a tie cell keeps its net as long as one input of its group is on it.
+4. A spare flop's ``CLK`` goes to the nearest ``core_clk`` leaf net, which adds one sink to that leaf and must be timed again. ``dff_clear`` takes its ``RESETN`` from the reset that the fix needs, or from ``spare_gNN_hi``, and keeps ``SETN`` on ``spare_gNN_hi``. ``dff_scan`` keeps ``SE`` and ``SI`` on ``spare_gNN_lo`` unless the fix stitches it into a chain, which changes the chain description and the scan procedure.
+5. The used spare keeps its name, so the next release's list still finds it. That release is signed off with a frozen check against release 1.2's routed layout that keeps the cells, fill and taps in place and names the layers M1 to M7 and V1 to V6 as the only ones changed.
+
 Scan
 ====
 

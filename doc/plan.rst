@@ -351,6 +351,63 @@ Clock
 
 The core clock tree is built from ``core_clk`` with the SRAM clock pins on the register tree, not on a separate macro tree. The ring and TCK trees are small and local. SLVT cells stay at or below 25% of the cell count.
 
+Spare cells
+-----------
+
+Release 1.2 adds groups of spare cells to the routed layout of release 1.1, so that a later logic fix can be made in the metal layers alone. A group holds one cell of each kind below, in RVT like 92% of the design's cells, because a spare idles for the life of the chip and RVT leaks least. The mix follows the design's own cells and what a fix here takes. The release 1.1 ECO needed inverters, ``AO32`` enables and a small state decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - inputs held at
+     - why
+   * - ``inv_x1``, ``inv_x4``
+     - ``INVx1``, ``INVx4``
+     - 0
+     - polarity, and driving a longer fix route
+   * - ``buf_x2``, ``buf_x4``
+     - ``BUFx2``, ``BUFx4``
+     - 0
+     - delay for a hold fix, and repowering
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 0
+     - gating and small decodes
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - 0
+     - two-way selects, and with one input tied high an ``AOI21`` or ``OAI21``
+   * - ``xor2``
+     - ``XOR2x2``
+     - 0
+     - compares and parity, and with the inverter an XNOR
+   * - ``ao32``
+     - ``AO32x1``
+     - 0
+     - a gated enable and a three-term decode, the design's most common gate
+   * - ``dff_clear``
+     - ``DFFASRHQNx1``
+     - ``RESETN`` 0, ``SETN`` 1, ``CLK`` and ``D`` 0
+     - a register cleared by a reset port, as in the TAP
+   * - ``dff_scan``
+     - ``SDFHx1``
+     - ``CLK``, ``D``, ``SE`` and ``SI`` 0
+     - a register that a fix can also stitch into a chain
+   * - ``tie_hi``, ``tie_lo``
+     - ``TIEHIx1``, ``TIELOx1``
+     - (none)
+     - hold every input of the group
+
+A group is 14 cells 6.966 um wide in all, or 1.881 um\ :sup:`2`. Every input is wired to the group's own tie, and no output is connected. The cleared flop is held in reset, so its state is known, and the scan flop keeps an unknown state that nothing reads. Both flops have their clock tied low, so the clock trees are unchanged. A fix that uses a spare flop connects its clock pin to the nearest ``core_clk`` leaf net. That adds one sink of about 0.45 fF and its wire to a leaf buffer, moves the arrival at that leaf's other registers by a picosecond or two, and is timed again at sign-off, and that release's frozen check must allow the clock tree change of that leaf. The spare flops are off the scan chains, under their own row of the scan exemption table. A fix that needs the scan flop scanned moves its ``SI`` and ``SE`` from the tie to a chain and to ``scan_en``.
+
+The core is divided into 11 by 7 tiles of 22.16 x 21.52 um, and each tile that holds standard cells takes one group: 71 groups of 994 cells (852 spares and 142 ties). That is 1.6% of the 60,954 cells of release 1.1, 133.5 um\ :sup:`2` or 1.5% of their area, and raises the utilization of the core from 57.4% to 57.7%. A group is anchored on the standard cell nearest the point of the tile that is closest, in Manhattan distance, to the tile's farthest cell, so no group lands on a macro or in an empty corner. The group's cells are legalized into the white space around the anchor after the fill is removed, with every other cell locked, so the cells of release 1.1 keep their masters and places. A standard cell's distance to a group is the largest Manhattan distance from its centre to the centres of the group's cells, and every standard cell must lie within 30 um of a complete group.
+
+Every spare instance is named ``spare_gNN_CELL`` and every tie net ``spare_gNN_hi`` or ``spare_gNN_lo``, where ``NN`` is the tile number (row times 11 plus column, from the south-west). No design instance or net begins with ``spare_g``. Note that ``u_client_link.spare_data`` and ``u_exchange_link.spare_data`` are registers of the design, so the prefix must be matched at the start of a name and never as ``*spare*``. The gates and ties are marked do-not-touch in the database, so a later repair leaves them alone. The flops are not, because a fixed register stops the clock tree builder.
+
+A metal-only fix may change the router's wires and vias on M1 to M7 (``M1``, ``V1`` to ``V6``, ``M2`` to ``M7``), and nothing of the cells' own layers, which in ASAP7 are everything up to ``V0`` and the cells' own M1 shapes. Cells, fill and taps keep their masters and places, and M8 and M9 carry only the power mesh.
+
 Port budgets
 ============
 

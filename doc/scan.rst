@@ -288,6 +288,11 @@ To keep the lengths within 1%, four flops at the end of chain 4 move to the head
 
 ``load_unload`` still shifts 628 cycles. Chain 6 now has an odd number of inverting cells, so it is inverted end to end, which ``ost_scan.json`` and ``ost_scan.stil`` of release 1.1 state. The lockup latch of chain 5 now follows ``u_md_pass.first_data_q[96]`` (position 530). ``make eco-views`` writes the procedure of release 1.1 into ``build/eco/handoff``.
 
+Release 1.2
+===========
+
+Release 1.2 keeps release 1.1's chains, procedure and STIL file. Its 71 spare groups each hold one ``SDFHx1`` (``spare_gNN_dff_scan``) and one ``DFFASRHQNx1``, with ``CLK``, ``D``, ``SE`` and ``SI`` on the group's low tie. They are on no chain and are never observed, so the procedure does not list them. ``eco/spare_scan_exempt.tsv`` holds their row of the exemption tables, and the chain and floorplan checks let a scan cell off the chains only under such a row. A metal-only fix that needs a new register scanned cuts the spare's ``SI`` and ``SE`` from the tie, joins ``SE`` to ``scan_en`` and ``SI`` into a chain, and must then rewrite the chain description and the procedure.
+
 Checks
 ======
 

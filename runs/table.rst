@@ -130,6 +130,18 @@ over the core without fill.
      - 0
      - 21,070 (57%)
      - ``ost_tap``: SIGNOFF PASS, whole run (+49.7 / +12.2 ps); release run SIGNOFF PASS, both faults caught
+   * - `012 <012-spare-cells.rst>`_
+     - 997c204
+     - spare cells on run 011's routed database to GDS, and from a clean checkout
+     - +31.5
+     - 0
+     - +27.3 / +10.6
+     - 0
+     - 0
+     - 21,204 (58%)
+     - ``ost_spare``: SIGNOFF PASS, whole run (+50.0 / +12.2 ps); release run SIGNOFF PASS, the fault caught
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.
+Run 012's figure comes from the incremental global route of its 142 tie nets, and run 011 reported
+none.

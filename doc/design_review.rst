@@ -1,6 +1,6 @@
-==========================
+===========================
 Jewelwing-OST design review
-==========================
+===========================
 
 The plan was reviewed before design work by reviewers who had no part in it and who received only the requirements and the plan. They worked concrete cases through it and reported only faults that they could show. A second review of the plan followed with six further cases (S1 to S6). Every row carries the test or run that covers it and its result, from the testbench runs at commit c4b3eab. The protocol models' own findings are described in the document *Jewelwing-OST protocol models*.
 

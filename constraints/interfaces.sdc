@@ -23,8 +23,17 @@ set_output_delay {*}$core -max 470 [get_ports {md_out_valid md_out_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {md_out_valid md_out_data[*]}]
 
 # register ring, west in and east out
-set_input_delay {*}$ring -max 2500 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+# Every ring input but the clock and reset takes the ring budget, so that a
+# port added to the ring's group (the node select of release 1.3) is timed
+# with it.
+set ring_inputs {}
+foreach port [get_ports -filter "direction == input" ring_*] {
+  if {[get_full_name $port] ni {ring_clk ring_rst_n}} {
+    lappend ring_inputs [get_full_name $port]
+  }
+}
+set_input_delay {*}$ring -max 2500 [get_ports $ring_inputs]
+set_input_delay {*}$ring -min 0 [get_ports $ring_inputs]
 set_output_delay {*}$ring -max 2500 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 

@@ -67,6 +67,11 @@ All link ports are in the ``core_clk`` domain unless stated otherwise. Every inp
      - 1, 48
      - ``ring_clk``
      - ring frames to the east neighbour
+   * - ``ring_node_select``
+     - in
+     - 2
+     - static
+     - node address select, tied at the chip (release 1.3)
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - in, in, in, in, out
      - 1 each
@@ -493,7 +498,25 @@ A ring frame is 48 bits, carried with ``ring_in_valid`` or ``ring_out_valid`` in
    * - 31:0
      - data
 
-This node's address is 0x2A. A frame that is not a request to this node (another address, or the response bit set) leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A request to this node is taken off the ring and performed in the core domain through a four-phase handshake. Its response, the same frame with the response bit set and, for a read, the register's value in the data field, leaves on ``ring_out`` in the first cycle after completion in which no frame is forwarded. A request that arrives while another is being performed is answered at once, in place, with the response and error bits set and the data unchanged. A request's round trip is 2 to 4 ``ring_clk`` cycles plus 3 to 4 ``core_clk`` cycles.
+The node's address is 0x2A in releases 1.0 to 1.2. From release 1.3 it is 0x2A exclusive-or ``ring_node_select``, so that up to four instances can share one ring:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_node_select``
+     - node address
+   * - 0
+     - 0x2A
+   * - 1
+     - 0x2B
+   * - 2
+     - 0x28
+   * - 3
+     - 0x29
+
+``ring_node_select`` is static. The chip ties each instance's select to its own value with tie cells, and it must never change while ``ring_rst_n`` is high. The select is not registered, and the node compares each arriving frame against the address that the select gives in that cycle. After a ring reset the node takes a request to its address from the first ``ring_clk`` cycle in which its reset synchronizer has released it, exactly as it does at 0x2A in release 1.2, and every frame for another address passes through.
+
+A frame that is not a request to this node (another address, or the response bit set) leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A request to this node is taken off the ring and performed in the core domain through a four-phase handshake. Its response, the same frame with the response bit set and, for a read, the register's value in the data field, leaves on ``ring_out`` in the first cycle after completion in which no frame is forwarded. A request that arrives while another is being performed is answered at once, in place, with the response and error bits set and the data unchanged. A request's round trip is 2 to 4 ``ring_clk`` cycles plus 3 to 4 ``core_clk`` cycles.
 
 Registers
 =========
@@ -511,8 +534,8 @@ The registers are 32 bits wide, in the core domain. Writes to read-only register
    * - 0
      - ``ID``
      - read
-     - 0x4F535401
-     - block identifier
+     - 0x4F535401, 0x4F535402 from release 1.3
+     - block identifier: bits 31:8 "OST" in ASCII, bits 7:0 the revision
    * - 1
      - ``CONTROL``
      - read, write
@@ -574,7 +597,7 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register. Capture-IR loa
      - data register
    * - ``IDCODE``
      - 0b0001 (selected in Test-Logic-Reset)
-     - 32 bits, 0x10057001
+     - 32 bits, 0x10057001, and 0x20057001 from release 1.3 (version field, bits 31:28, 2)
    * - ``BIST_CTRL``
      - 0b0010
      - 14 bits: bit 13 start, bits 12:0 macro mask; Capture-DR loads the current values, Update-DR writes them

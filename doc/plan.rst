@@ -408,6 +408,61 @@ Every spare instance is named ``spare_gNN_CELL`` and every tie net ``spare_gNN_h
 
 A metal-only fix may change the router's wires and vias on M1 to M7 (``M1``, ``V1`` to ``V6``, ``M2`` to ``M7``), and nothing of the cells' own layers, which in ASAP7 are everything up to ``V0`` and the cells' own M1 shapes. Cells, fill and taps keep their masters and places, and M8 and M9 carry only the power mesh.
 
+Ring node select
+----------------
+
+Release 1.3 gives the ring node a two-bit select, ``ring_node_select``, so that the chip's four instances can share one ring at addresses 0x2A, 0x2B, 0x28 and 0x29 (the address is 0x2A exclusive-or the select). It also moves the IDCODE version field from 1 to 2 (0x20057001) and the ``ID`` register's revision from 0x01 to 0x02 (0x4F535402), so that software and the tester can tell the metal revision apart. The change is made in the metal layers of release 1.2 alone, with nine of its spare cells.
+
+The netlist change follows the gates that synthesis made for release 1.2, found by their function and checked by equivalence against the patched RTL synthesized again:
+
+* The address compare is an OR of mismatches. Bit 40 enters it at one input of an ``OR5`` and bit 41 at one input of a ``NAND2``, each from an inverter pair behind the port buffer. Each of those two inputs is moved to an ``XOR2`` of the address bit and its select bit, so the compare matches 0x2A exclusive-or the select. The address bits' other loads, the frame and forwarding registers, keep the bit itself.
+* Bits 28 and 29 of the TAP's data shift register take ``D`` through an ``XOR2`` with the existing net that is high in Capture-DR with IDCODE selected. Only in that state does each bit load the IDCODE value, so the exclusive-or changes the captured 1 and 0 into 0 and 1 and nothing else.
+* Bits 0 and 1 of the register file's read data register take ``D`` through an ``XOR2`` with a new net that is high when the register number is 0, made by a spare inverter from the existing net that is low then. The read data register loads only on an access, so the ``ID`` register reads 0x4F535402 and every other register as before.
+* Each select bit enters through a spare buffer near its pin, as every other port does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - new function
+     - reads
+     - drives
+     - distance to the logic it joins
+   * - ``spare_g72_xor2``
+     - address bit 41 against select bit 1
+     - bit 41, buffered select bit 1
+     - the compare's ``NAND2`` input
+     - 35 um from the bit's inverter, 43 um from the ``NAND2``
+   * - ``spare_g73_xor2``
+     - address bit 40 against select bit 0
+     - bit 40, buffered select bit 0
+     - the compare's ``OR5`` input
+     - 82 um from the bit's inverter, 40 um from the ``OR5``
+   * - ``spare_g76_buf_x2``, ``spare_g76_buf_x4``
+     - port buffers of select bits 0 and 1
+     - ``ring_node_select[0]``, ``[1]``
+     - the two address ``XOR2`` gates
+     - 21 um from the pins, 77 and 79 um to the gates
+   * - ``spare_g26_xor2``, ``spare_g25_xor2``
+     - IDCODE bits 28 and 29
+     - the bits' old ``D`` and the Capture-DR IDCODE net
+     - ``u_tap.dr_shift_q[28]`` and ``[29]``
+     - 13 and 17 um from the flops
+   * - ``spare_g74_inv_x1``
+     - register number 0
+     - the existing "not register 0" net
+     - the two ``ID`` ``XOR2`` gates
+     - 9 um from its driver
+   * - ``spare_g74_xor2``, ``spare_g75_xor2``
+     - ``ID`` bits 0 and 1
+     - the bits' old ``D`` and register number 0
+     - ``u_register_file.read_data_q[0]`` and ``[1]``
+     - 7 and 26 um from the flops
+
+Groups 72 to 76 lie around the ring node and the register file in the north-east, and groups 25 and 26 beside the TAP. The spares are the nearest of their kind to the logic, except that the compare's two ``XOR2`` gates are taken from groups 72 and 73, which lie between each address bit's driver and the compare, and group 74's own gate goes to the ``ID`` register, whose paths are in ``core_clk``. In release 1.2 the paths through these points had at least 279 ps of setup slack at the slow corner (``ID`` bit 1, a ring-to-core crossing bound to one ``core_clk`` period), 1.7 ns on the ring compare and 19 ns in the TAP, and over 100 ps of hold. A gate and 80 um of wire add about 50 ps.
+
+The two select pins stand on the east edge on M4 and M6, just north of ``ring_out_data[47]``, because the compare sits 60 um from the east edge and 180 um from the west edge. The change touches 26 nets: the 11 new ones (two port nets, two buffered selects and seven gate outputs) and 15 that exist (the two address bits, the two IDCODE and two ``ID`` ``D`` nets, the IDCODE capture net, the "not register 0" net, and the low tie nets of the seven groups used). No other net may be laid again. The router works only on these nets, with every other net held as it lies, so that the clock nets and their neighbours keep their wires. Only wires and vias on M1 to M7 (``V1`` to ``V6``) change, and cells, fill and taps keep their masters and places.
+
 Port budgets
 ============
 

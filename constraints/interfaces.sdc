@@ -26,14 +26,8 @@ set_output_delay {*}$core -min 0 [get_ports {md_out_valid md_out_data[*]}]
 # Every ring input but the clock and reset takes the ring budget, so that a
 # port added to the ring's group (the node select of release 1.3) is timed
 # with it.
-set ring_inputs {}
-foreach port [get_ports -filter "direction == input" ring_*] {
-  if {[get_full_name $port] ni {ring_clk ring_rst_n}} {
-    lappend ring_inputs [get_full_name $port]
-  }
-}
-set_input_delay {*}$ring -max 2500 [get_ports $ring_inputs]
-set_input_delay {*}$ring -min 0 [get_ports $ring_inputs]
+set_input_delay {*}$ring -max 2500 [get_ports -filter "direction == input && name != ring_clk && name != ring_rst_n" ring_*]
+set_input_delay {*}$ring -min 0 [get_ports -filter "direction == input && name != ring_clk && name != ring_rst_n" ring_*]
 set_output_delay {*}$ring -max 2500 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 

@@ -51,11 +51,28 @@ scan-sim: $(PROCEDURE_STEP) scan-netlist
 	  --mutate tests/cases/scan_shift_scan_en_low.json --patterns 1 > $(SCAN_OUT)/sim_scan_en_low.log
 	@grep -q 'differs after load' $(SCAN_OUT)/sim_scan_en_low.log
 
+# Static selects (ring_node_select=0 ring_node_select=1 ...) are held at one value a run, each run
+# in its own folder. The select case drives the select unknown after reset and also sends a request
+# to the node, because the address compare is gated by ring_in_valid and hides an unknown select
+# on an idle ring.
+XPROP_SELECTS ?=
+XPROP_SELECT_CASE ?= tests/cases/xprop_select_unknown.json
+
+# checks of one view, once or once a select value
+define xprop_runs
+$(if $(XPROP_SELECTS),$(foreach hold,$(XPROP_SELECTS),
+scripts/xprop_check --design $(XPROP_DESIGN)$(if $(2), --netlist $(2)) --hold $(hold) \
+  --out $(SCAN_WORK)/xprop/$(1)_$(subst =,_,$(hold))),
+scripts/xprop_check --design $(XPROP_DESIGN)$(if $(2), --netlist $(2)) --out $(SCAN_WORK)/xprop/$(1))
+endef
+
 xprop:
-	scripts/xprop_check --design $(XPROP_DESIGN) --out $(SCAN_WORK)/xprop/rtl
+	$(call xprop_runs,rtl)
 	scripts/xprop_check --design $(XPROP_DESIGN) --case tests/cases/xprop_unknown_input.json \
 	  --out $(SCAN_WORK)/xprop/unknown_input --expect-fail
-	scripts/xprop_check --design $(XPROP_DESIGN) --netlist $(SYNTH_NETLIST) --out $(SCAN_WORK)/xprop/synth
+	$(if $(XPROP_SELECTS),scripts/xprop_check --design $(XPROP_DESIGN) --case $(XPROP_SELECT_CASE) \
+	  --out $(SCAN_WORK)/xprop/select_unknown --expect-fail)
+	$(call xprop_runs,synth,$(SYNTH_NETLIST))
 
 xprop-placed: scan-netlist
-	scripts/xprop_check --design $(XPROP_DESIGN) --netlist $(SCAN_NETLIST) --out $(SCAN_WORK)/xprop/placed
+	$(call xprop_runs,placed,$(SCAN_NETLIST))

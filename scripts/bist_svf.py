@@ -94,6 +94,20 @@ def megahertz(rows, port):
     raise MissingFigure(f"port {port}")
 
 
+def read_idcode(document, value):
+    tap = sections(Path(document).read_text()).get("Test access port", "")
+    for table in list_tables(tap):
+        for row in table[1:]:
+            if len(row) >= 3 and plain(row[0]) == "IDCODE":
+                length = int(need(r"(\d+) bits", row[2], "length of IDCODE").group(1))
+                listed = {int(code, 16) for code in re.findall(r"0x([0-9A-Fa-f]+)", row[2])}
+                if value not in listed:
+                    raise MissingFigure(f"IDCODE value 0x{value:08X}")
+                need(r"selected in Test-Logic-Reset", row[1], "IDCODE selected in Test-Logic-Reset")
+                return {"length": length, "value": value}
+    raise MissingFigure("instruction IDCODE")
+
+
 def read_figures(document):
     text = Path(document).read_text()
     parts = sections(text)
@@ -212,7 +226,20 @@ def tests(figures):
         yield f"group_{group.lower()}", mask, f"every macro of group {group}"
 
 
-def write_svf(figures, output):
+def idcode_test(idcode):
+    length = idcode["length"]
+    # Test-Logic-Reset selects IDCODE, so the register is shifted without an instruction scan.
+    return [
+        "",
+        "! test idcode",
+        f"! identification code {hex_value(idcode['value'], length)}, selected by the reset",
+        "STATE RESET;",
+        "STATE IDLE;",
+        scan("SDR", length, 0, idcode["value"], (1 << length) - 1),
+    ]
+
+
+def write_svf(figures, output, idcode=None):
     control = figures["BIST_CTRL"]
     status = figures["BIST_STATUS"]
     ir_length = figures["ir_length"]
@@ -247,6 +274,8 @@ def write_svf(figures, output):
         "TRST OFF;",
         "STATE RESET;",
     ]
+    if idcode:
+        lines += idcode_test(idcode)
 
     for name, mask, description in tests(figures):
         groups = {figures["macros"][number]["group"] for number in range(len(INSTANCES)) if mask >> number & 1}
@@ -283,17 +312,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--document", default=str(ROOT / "doc/interface.rst"))
     parser.add_argument("--out", default=str(ROOT / "build/svf/ost_bist.svf"))
+    parser.add_argument("--idcode", type=lambda text: int(text, 0),
+                        help="also check this identification code (0x20057001), ahead of the BIST tests")
     args = parser.parse_args()
+    if args.idcode is not None and (args.idcode < 0 or not args.idcode & 1):
+        parser.error("--idcode needs bit 0 set, as IEEE 1149.1 asks")
+    idcode = None
     try:
         figures = read_figures(args.document)
+        if args.idcode is not None:
+            idcode = read_idcode(args.document, args.idcode)
     except OSError as error:
         print(f"bist_svf: FAIL, {error}", file=sys.stderr)
         return 1
     except MissingFigure as error:
         print(f"bist_svf: FAIL, {args.document} lacks {error}", file=sys.stderr)
         return 1
-    write_svf(figures, args.out)
-    print(f"bist_svf: {args.out}, {len(INSTANCES) + len(figures['groups'])} tests, "
+    write_svf(figures, args.out, idcode)
+    print(f"bist_svf: {args.out}, {len(INSTANCES) + len(figures['groups']) + bool(idcode)} tests, "
           f"{figures['group_cycles']} core_clk cycles a group")
     return 0
 

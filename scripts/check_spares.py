@@ -33,6 +33,14 @@ def found(items):
     return f" ({listed(items)})" if items else ""
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+def pairs(items):
+    return " ".join(f"{pin}={net}" for pin, net in items.items()) or "nothing"
+
+
 def setting(name):
     if name not in os.environ:
         give_up(f"{name} is not set")
@@ -43,6 +51,7 @@ parser = argparse.ArgumentParser(prog="check_spares.py")
 parser.add_argument("layout")
 parser.add_argument("plan")
 parser.add_argument("--chains")
+parser.add_argument("--in-use", dest="in_use", metavar="TABLE")
 arguments = parser.parse_args(sys.argv[1:])
 
 # the plan
@@ -65,6 +74,38 @@ masters = {cell: master for cell, master, _ in ties.values()}
 masters.update({cell: master for cell, (master, _, _) in spares.items()})
 print(f"read  plan {arguments.plan}: prefix {prefix}, {len(spares)} spares and 2 ties a group, "
       f"{columns} by {rows} tiles, reach {reach_um:g} um")
+
+# spares in use
+in_use = {}
+in_use_groups = []
+if arguments.in_use:
+    try:
+        with open(arguments.in_use) as stream:
+            lines = [line.rstrip("\n") for line in stream if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        give_up(f"cannot read the table {arguments.in_use}: {error.strerror}")
+    if not lines or lines[0].split("\t") != ["instance", "function", "reads", "drives"]:
+        give_up(f"the table {arguments.in_use} needs the columns instance, function, reads and drives")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            name, function, reads, drives = fields
+            reads, drives = ([item.split("=", 1) for item in text.split()] for text in (reads, drives))
+            if any(len(item) != 2 for item in reads + drives) or len(drives) != 1:
+                raise ValueError
+        except ValueError:
+            give_up(f"the table {arguments.in_use} has a row that is not instance, function, PIN=NET reads "
+                    f"and one PIN=NET drive: {line}")
+        if name in in_use or len(dict(reads)) != len(reads):
+            give_up(f"the table {arguments.in_use} lists {name} or one of its pins twice")
+        in_use[name] = (function, dict(reads), dict(drives))
+    if not in_use:
+        give_up(f"the table {arguments.in_use} lists no spare")
+    group_rule = re.compile(r"^" + re.escape(prefix) + r"(\d{2})_")
+    in_use_groups = sorted({match.group(1) for match in map(group_rule.match, in_use) if match})
+    print(f"read  in use: {len(in_use)} spares of {arguments.in_use} in {len(in_use_groups)} groups "
+          f"({', '.join(prefix + number for number in in_use_groups)})")
+table_pins = {(name, pin) for name, (_, reads, drives) in in_use.items() for pin in list(reads) + list(drives)}
 
 # the layout
 if not os.path.isfile(arguments.layout):
@@ -160,6 +201,8 @@ spare_instances += [block.findInst(name) for name in extras + strays]
 touched = {}
 for inst in spare_instances:
     for term in inst.getITerms():
+        if (inst.getName(), term.getMTerm().getName()) in table_pins:
+            continue
         net = term.getNet()
         if net is not None and net.getSigType() not in SUPPLY and term.getMTerm().getSigType() not in SUPPLY:
             touched.setdefault(net.getName(), term_name(term))
@@ -173,7 +216,7 @@ for number, cells in sorted(groups.items()):
     group = f"{prefix}{number}"
     for cell, (master, inputs, _) in spares.items():
         inst = cells.get(cell)
-        if inst is None or inst.getMaster().getName() != master:
+        if inst is None or inst.getMaster().getName() != master or inst.getName() in in_use:
             continue
         for term in inst.getITerms():
             mterm = term.getMTerm()
@@ -199,8 +242,8 @@ for number, cells in sorted(groups.items()):
                 bad_inputs.append(f"{group}_{cell}/{pin} on {net.getName()} driven by "
                                   f"{' and '.join(sources) or 'nothing'}, not by {wanted_driver} alone")
 check(planned_pins > 0 and not bad_inputs,
-      f"inputs: {planned_pins} planned input pins each on its group's {prefix}NN_hi or _lo, "
-      f"driven by the group's tie alone{found(bad_inputs)}")
+      f"inputs: {planned_pins} planned input pins{' of free spares' if in_use else ''} each on its group's "
+      f"{prefix}NN_hi or _lo, driven by the group's tie alone{found(bad_inputs)}")
 
 # outputs
 loaded = []
@@ -208,7 +251,7 @@ spare_outputs = 0
 for number, cells in sorted(groups.items()):
     for cell, (_, _, output) in spares.items():
         inst = cells.get(cell)
-        if inst is None:
+        if inst is None or inst.getName() in in_use:
             continue
         planned = inst.findITerm(output)
         if planned is None or planned.getMTerm().getIoType() != "OUTPUT":
@@ -225,7 +268,8 @@ for number, cells in sorted(groups.items()):
             if others:
                 loaded.append(f"{term_name(term)} drives {len(others)} pins on {net.getName()}, "
                               f"first {others[0]}")
-check(spare_outputs > 0 and not loaded, f"outputs: {spare_outputs} spare outputs unloaded{found(loaded)}")
+check(spare_outputs > 0 and not loaded,
+      f"outputs: {spare_outputs} {'free ' if in_use else ''}spare outputs unloaded{found(loaded)}")
 
 leaks = []
 tie_nets = 0
@@ -246,6 +290,87 @@ for number, cells in sorted(groups.items()):
             leaks.append(f"{net.getName()} reaches {', '.join(outsiders[:SHOWN])}"
                          + (f" and {len(outsiders) - SHOWN} more" if len(outsiders) > SHOWN else ""))
 check(not leaks, f"outputs: {tie_nets} tie nets reach no instance outside their group{found(leaks)}")
+
+
+def loads(net):
+    pins = [term_name(term) for term in signal_terms(net) if term.getMTerm().getIoType() == "INPUT"]
+    return pins + [f"port {port.getName()}" for port in net.getBTerms() if port.getIoType() == "OUTPUT"]
+
+
+# Each pin of a spare in use is on its table net, or else on its group's tie
+# at the plan's level, and no other pin is connected.
+def in_use_problems(inst, number, reads, drives):
+    master, inputs, output = spares[name_rule.match(inst.getName()).group(2)]
+    problems = [f"{pin} is no pin of {master}" for pin in list(reads) + list(drives) if inst.findITerm(pin) is None]
+    for term in inst.getITerms():
+        mterm = term.getMTerm()
+        if mterm.getSigType() in SUPPLY:
+            continue
+        pin, net = mterm.getName(), term.getNet()
+        net_name = plain(net.getName()) if net is not None else None
+        if pin in reads:
+            wanted = plain(reads[pin])
+            if pin not in inputs:
+                problems.append(f"{pin} is no input of {master}")
+            elif net is None:
+                problems.append(f"{pin} floats, not on {wanted}")
+            elif net_name in tie_net_names:
+                problems.append(f"{pin} on the tie net {net_name}, not {wanted}")
+            elif net_name != wanted:
+                problems.append(f"{pin} on {net_name}, not {wanted}")
+            elif not drivers(net):
+                problems.append(f"{pin} on {wanted}, which has no driver")
+        elif pin in drives:
+            wanted = plain(drives[pin])
+            if pin != output:
+                problems.append(f"{pin} is not the output {output} of {master}")
+            elif net is None:
+                problems.append(f"{pin} floats, not on {wanted}")
+            elif net_name != wanted:
+                problems.append(f"{pin} on {net_name}, not {wanted}")
+            else:
+                others = [source for source in drivers(net) if source != term_name(term)]
+                if others:
+                    problems.append(f"{wanted} is also driven by {' and '.join(others[:SHOWN])}")
+                if not loads(net):
+                    problems.append(f"{wanted} has no load")
+        elif pin in inputs:
+            tie_cell, _, tie_pin = ties[inputs[pin]]
+            wanted, wanted_driver = f"{prefix}{number}_{inputs[pin]}", f"{prefix}{number}_{tie_cell}/{tie_pin}"
+            if net is None:
+                problems.append(f"{pin} floats, not on its tie {wanted}")
+            elif net_name != wanted:
+                problems.append(f"{pin} on {net_name}, not on its tie {wanted}")
+            elif drivers(net) != [wanted_driver]:
+                problems.append(f"{pin} on {wanted} driven by {' and '.join(drivers(net)) or 'nothing'}, "
+                                f"not by {wanted_driver} alone")
+        elif net is not None:
+            problems.append(f"{pin} on {net_name}, which neither the table nor the plan gives it")
+    return problems
+
+
+# spares in use
+if in_use:
+    tie_net_names = {plain(term.getNet().getName()) for cells in groups.values()
+                     for cell, _, pin in ties.values() if cell in cells
+                     for term in [cells[cell].findITerm(pin)] if term is not None and term.getNet() is not None}
+    tie_net_names |= {plain(net.getName()) for net in block.getNets()
+                      if re.match(r"^" + re.escape(prefix) + r"\d{2}_(hi|lo)$", net.getName())}
+    for name, (function, reads, drives) in in_use.items():
+        match = name_rule.match(name)
+        inst = block.findInst(name)
+        if not match or match.group(2) not in spares:
+            problems = ["no spare of the plan"]
+        elif inst is None:
+            problems = ["missing"]
+        elif inst.getMaster().getName() != spares[match.group(2)][0]:
+            problems = [f"is {inst.getMaster().getName()}, not {spares[match.group(2)][0]}"]
+        elif not inst.isPlaced():
+            problems = ["not placed"]
+        else:
+            problems = in_use_problems(inst, match.group(1), reads, drives)
+        check(not problems, f"in use: {name} ({function}) reads {pairs(reads)}, drives {pairs(drives)}"
+              f"{found(problems)}")
 
 # chains
 if arguments.chains:
@@ -347,19 +472,28 @@ if spread:
     for start in range(0, len(figures), 8):
         print("read    " + ", ".join(figures[start:start + 8]))
 
-largest, worst_cell, worst_group = 0.0, None, None
-extents = list(points.items())
-for inst in standard_cells:
-    x, y = centre(inst)
-    u, v = x + y, x - y
-    nearest, nearest_group = None, None
-    for number, (u_max, u_min, v_max, v_min) in extents:
-        distance = max(u_max - u, u - u_min, v_max - v, v - v_min)
-        if nearest is None or distance < nearest:
-            nearest, nearest_group = distance, number
-    if nearest is None or nearest > largest or worst_cell is None:
-        largest = nearest if nearest is not None else float("inf")
-        worst_cell, worst_group = inst, nearest_group
+def farthest(extents):
+    largest, worst_cell, worst_group = 0.0, None, None
+    for inst in standard_cells:
+        x, y = centre(inst)
+        u, v = x + y, x - y
+        nearest, nearest_group = None, None
+        for number, (u_max, u_min, v_max, v_min) in extents:
+            distance = max(u_max - u, u - u_min, v_max - v, v - v_min)
+            if nearest is None or distance < nearest:
+                nearest, nearest_group = distance, number
+        if nearest is None or nearest > largest or worst_cell is None:
+            largest = nearest if nearest is not None else float("inf")
+            worst_cell, worst_group = inst, nearest_group
+    return largest, worst_cell, worst_group
+
+
+largest, worst_cell, worst_group = farthest(list(points.items()))
+used = [number for number in points if number in in_use_groups]
+if in_use:
+    target, tally = "group of the plan", f"{len(complete)} groups, {len(used)} of them with spares in use"
+else:
+    target, tally = "complete group", f"{len(complete)} complete groups"
 if not complete:
     check(False, f"reach: no complete group for {len(standard_cells)} standard cells of the core")
 elif not standard_cells:
@@ -367,13 +501,33 @@ elif not standard_cells:
 else:
     x, y = centre(worst_cell)
     check(largest <= reach_um,
-          f"reach: largest distance {largest:.2f} um from a standard cell of the core to its nearest complete "
-          f"group, limit {reach_um:g} um ({worst_cell.getName()} at ({x:.3f}, {y:.3f}) to {prefix}{worst_group}; "
-          f"{len(standard_cells)} cells, {len(complete)} complete groups)")
+          f"reach: largest distance {largest:.2f} um from a standard cell of the core to its nearest {target}, "
+          f"limit {reach_um:g} um ({worst_cell.getName()} at ({x:.3f}, {y:.3f}) to {prefix}{worst_group}; "
+          f"{len(standard_cells)} cells, {tally})")
+
+# The reach without the groups that lend a spare has no limit, because the
+# plan's rule was set for the placement of release 1.2.
+free_largest = None
+if in_use and standard_cells:
+    free_points = [(number, extent) for number, extent in points.items() if number not in used]
+    if free_points:
+        free_largest, free_cell, free_group = farthest(free_points)
+        x, y = centre(free_cell)
+        print(f"note  reach: largest distance {free_largest:.2f} um from a standard cell of the core to its nearest "
+              f"complete group, where a group with a spare in use is not complete ({free_cell.getName()} at "
+              f"({x:.3f}, {y:.3f}) to {prefix}{free_group}; {len(standard_cells)} cells, {len(free_points)} "
+              f"complete groups), not bounded, as the plan's {reach_um:g} um rule applies to release 1.2's placement")
+    else:
+        print("note  reach: no complete group is left, as every group has a spare in use")
 
 if failures:
     print(f"spare-check: FAIL {failures[0]}")
 else:
+    in_use_figure = ""
+    if in_use:
+        in_use_figure = f", {len(in_use)} spares in use, " + (
+            f"largest distance {free_largest:.2f} um to a complete group" if free_largest is not None
+            else "no complete group left")
     print(f"spare-check: PASS {len(groups)} groups, {spare_cells} cells, largest distance {largest:.2f} um "
-          f"(limit {reach_um:g} um)")
+          f"(limit {reach_um:g} um){in_use_figure}")
 sys.exit(1 if failures else 0)

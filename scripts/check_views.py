@@ -135,6 +135,7 @@ def check_gds(arguments):
 
 # hand-off spare list against the layout
 SPARE_COLUMNS = ["instance", "master", "x_um", "y_um", "orient", "ties", "group"]
+IN_USE_COLUMNS = ["instance", "master", "x_um", "y_um", "orient", "nets", "group", "use"]
 
 
 # statements of the named DEF sections, and the UNITS line with no section
@@ -161,11 +162,28 @@ def def_statements(path, sections):
                 tokens = []
 
 
+def pin_nets(nets):
+    return " ".join(f"{pin}={net}" for pin, net in sorted(nets.items())) or "-"
+
+
 def check_spares(arguments):
     import json
 
     with open(arguments.plan) as plan_file:
         prefix = json.load(plan_file)["prefix"]
+    columns = IN_USE_COLUMNS if arguments.in_use else SPARE_COLUMNS
+    functions = {}
+    if arguments.in_use:
+        try:
+            table = [line.rstrip("\n").split("\t") for line in open(arguments.in_use)
+                     if line.strip() and not line.startswith("#")]
+        except OSError as error:
+            raise SystemExit(f"FAIL  cannot read {arguments.in_use}: {error.strerror}")
+        if not table or table[0] != ["instance", "function", "reads", "drives"] or \
+                any(len(fields) != 4 for fields in table[1:]):
+            raise SystemExit(f"FAIL  {arguments.in_use} needs the columns instance, function, reads and drives")
+        functions = {fields[0]: fields[1] for fields in table[1:]}
+        print(f"read  {arguments.in_use}: {len(functions)} spares in use")
     try:
         rows = [line.rstrip("\n").split("\t") for line in open(arguments.list) if not line.startswith("#")]
     except OSError as error:
@@ -176,12 +194,13 @@ def check_spares(arguments):
     for row in rows:
         try:
             ties = dict(item.split("=", 1) for item in row[5].split()) if row[5] != "-" else {}
-            entry = (row[1], float(row[2]), float(row[3]), row[4], ties, row[6])
+            entry = (row[1], float(row[2]), float(row[3]), row[4], ties, row[6],
+                     row[7] if arguments.in_use else "free")
         except (IndexError, ValueError):
             malformed.append("\t".join(row))
             continue
         listed.setdefault(row[0], []).append(entry)
-        if len(row) != len(SPARE_COLUMNS):
+        if len(row) != len(columns):
             malformed.append("\t".join(row))
     print(f"read  {arguments.list}: {len(rows)} rows, {len({entries[0][5] for entries in listed.values()})} groups")
 
@@ -211,12 +230,13 @@ def check_spares(arguments):
     spares = sorted(name for name in placed if name.startswith(prefix))
     print(f"read  {arguments.def_file}: {len(spares)} components named {prefix}*")
     # tie nets of the list and the layout
-    tie_nets = {net for entries in listed.values() for entry in entries for net in entry[4].values()}
+    tie_nets = {net for entries in listed.values() for entry in entries if entry[6] == "free"
+                for net in entry[4].values()}
     tie_nets |= {net for name, (master, _) in placed.items() if master.startswith("TIE")
                  for net in connections.get(name, {}).values()}
 
-    check(header == SPARE_COLUMNS and not malformed and rows,
-          f"the list has the columns {' '.join(SPARE_COLUMNS)} and {len(rows)} rows"
+    check(header == columns and not malformed and rows,
+          f"the list has the columns {' '.join(columns)} and {len(rows)} rows"
           + (f" (cannot read: {'; '.join(malformed[:3])})" if malformed else ""))
     doubled = sorted(name for name, entries in listed.items() if len(entries) > 1)
     check(not doubled, "each cell is listed once" + (f" (twice: {', '.join(doubled[:5])})" if doubled else ""))
@@ -227,7 +247,7 @@ def check_spares(arguments):
     for name, entries in sorted(listed.items()):
         if name not in placed:
             continue
-        master, x, y, orient, ties, _ = entries[0]
+        master, x, y, orient, *_ = entries[0]
         layout_master, place = placed[name]
         if layout_master != master:
             differ.append(f"{name} is {layout_master}, listed {master}")
@@ -241,12 +261,28 @@ def check_spares(arguments):
     wired = []
     for name, entries in sorted(listed.items()):
         ties = entries[0][4]
+        if entries[0][6] != "free":
+            continue
         layout_ties = {pin: net for pin, net in connections.get(name, {}).items() if net in tie_nets}
         if name in placed and (layout_ties != ties):
             wired.append(f"{name} has {' '.join(f'{pin}={net}' for pin, net in sorted(layout_ties.items())) or '-'}, "
                          f"listed {' '.join(f'{pin}={net}' for pin, net in sorted(ties.items())) or '-'}")
     check(not wired, f"each listed cell has the layout's connections to the {len(tie_nets)} tie nets"
           + (f" (differ: {'; '.join(wired[:5])})" if wired else ""))
+    if arguments.in_use:
+        marked = [f"{name} marked {entries[0][6]}, not {functions.get(name, 'free')}"
+                  for name, entries in sorted(listed.items()) if entries[0][6] != functions.get(name, "free")]
+        marked += [f"{name} not listed" for name in functions if name not in listed]
+        check(not marked, f"each of the {len(functions)} spares in use of {arguments.in_use} is marked with its "
+              f"function, and every other cell free" + (f" (differ: {'; '.join(marked[:5])})" if marked else ""))
+        rewired = []
+        for name, entries in sorted(listed.items()):
+            nets = entries[0][4]
+            layout_nets = connections.get(name, {})
+            if entries[0][6] != "free" and name in placed and layout_nets != nets:
+                rewired.append(f"{name} has {pin_nets(layout_nets)}, listed {pin_nets(nets)}")
+        check(not rewired, "each spare in use has the layout's nets on all its pins"
+              + (f" (differ: {'; '.join(rewired[:5])})" if rewired else ""))
     unlisted = [name for name in spares if name not in listed]
     check(not unlisted, f"every one of {len(spares)} components named {prefix}* is listed"
           + (f" (unlisted: {', '.join(unlisted[:5])})" if unlisted else ""))
@@ -263,6 +299,7 @@ gds_view.add_argument("lef")
 spares_view = views.add_parser("spares")
 spares_view.add_argument("list")
 spares_view.add_argument("def_file")
+spares_view.add_argument("--in-use", dest="in_use", metavar="TABLE")
 spares_view.add_argument("--plan", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "eco",
                                                         "spare_plan.json"))
 arguments = parser.parse_args(sys.argv[1:])

@@ -22,6 +22,14 @@ TILES = (((1, 0), 30, 6), ((4, 0), 30, 10), ((3, 5), 750, 10), ((5, 10), 1390, 1
 OWN_OUTPUT_TILE = (3, 5)
 DECAP_TILE = (2, 7)
 
+# Spares in use, as (tile, cell, function, reads, driven net, index of the
+# design cell whose input moves onto the driven net). The NOR2 keeps B and the
+# AO32 keeps its A term on the low tie, which the function relies on.
+IN_USE = (((3, 5), "buf_x2", "buffer of n18", {"A": "n18"}, "eco_buffered", 19),
+          ((3, 5), "xor2", "n20 against the buffered n18", {"A": "n20", "B": "eco_buffered"}, "eco_compared", 21),
+          ((4, 0), "nor2", "inverter of n8", {"A": "n8"}, "eco_inverted", 9),
+          ((4, 0), "ao32", "n10 and the inverted n8", {"B1": "n10", "B2": "eco_inverted"}, "eco_gated", 11))
+
 
 def width(master):
     return WIDTH[master.split("_ASAP7")[0]] * SITE
@@ -35,9 +43,18 @@ def first_site(column, columns):
     return -(-column * SITES // columns)
 
 
-def build(plan):
+def build(plan, in_use=()):
     prefix = plan["prefix"]
     columns, tile_rows = plan["tiles"]
+    outputs = {spare["cell"]: spare["output"] for spare in plan["spares"]}
+    rewired, added, moved = set(), {}, {}
+    for (tile_row, column), cell, _, reads, driven, load in in_use:
+        inst = f"{prefix}{tile_row * columns + column:02d}_{cell}"
+        added.setdefault(driven, []).insert(0, f"( {inst} {outputs[cell]} )")
+        for pin, net in reads.items():
+            rewired.add((inst, pin))
+            added.setdefault(net, []).append(f"( {inst} {pin} )")
+        moved[load] = driven
     rows = tile_rows * ROWS_PER_TILE
     die = (2 * ORIGIN + SITES * SITE, 2 * ORIGIN + rows * ROW)
     ties = plan["ties"]
@@ -60,7 +77,8 @@ def build(plan):
                 statement = statement.replace(" + SOURCE USER", "\n      + SOURCE USER")
             components.append(statement)
             for pin, value in inputs.items():
-                pins[value].append(f"( {group}_{cell} {pin} )")
+                if (f"{group}_{cell}", pin) not in rewired:
+                    pins[value].append(f"( {group}_{cell} {pin} )")
             x += width(master)
         for value in ("hi", "lo"):
             tie = ties[value]
@@ -91,9 +109,14 @@ def build(plan):
         components.append(statement)
         cells.append((name, pins))
     for index, ((name, pins), (following, following_pins)) in enumerate(zip(cells, cells[1:])):
-        nets.append(f"    - n{index} ( {name} {pins[1]} ) ( {following} {following_pins[0]} ) + USE SIGNAL ;")
+        loads = [] if index + 1 in moved else [f"( {following} {following_pins[0]} )"]
+        loads += added.get(f"n{index}", [])
+        nets.append(f"    - n{index} ( {name} {pins[1]} ) {' '.join(loads)} + USE SIGNAL ;")
     nets.append(f"    - in ( PIN in ) ( {cells[0][0]} {cells[0][1][0]} ) + USE SIGNAL ;")
     nets.append(f"    - out ( PIN out ) ( {cells[-1][0]} {cells[-1][1][1]} ) + USE SIGNAL ;")
+    for load, driven in moved.items():
+        name, pins = cells[load]
+        nets.append(f"    - {driven} {' '.join(added[driven])} ( {name} {pins[0]} ) + USE SIGNAL ;")
 
     # physical cells, mostly in tiles without design cells
     for row in range(0, rows, ROWS_PER_TILE):
@@ -118,15 +141,35 @@ def build(plan):
         {"index": 0, "scan_in": "in", "scan_out": "out", "elements": [{"name": name, "kind": "flop"} for name in flops]}]}
 
 
+def table(plan):
+    columns = plan["tiles"][0]
+    lines = ["instance\tfunction\treads\tdrives"]
+    for (tile_row, column), cell, function, reads, driven, _ in IN_USE:
+        output = next(spare["output"] for spare in plan["spares"] if spare["cell"] == cell)
+        name = f"{plan['prefix']}{tile_row * columns + column:02d}_{cell}"
+        reads = " ".join(f"{pin}={net}" for pin, net in reads.items())
+        lines.append(f"{name}\t{function}\t{reads}\t{output}={driven}")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the small spare-cell test layout and its scan chain.")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--in-use-def", dest="in_use_layout")
+    parser.add_argument("--in-use-table", dest="in_use_table")
     arguments = parser.parse_args()
     with open(PLAN) as stream:
-        layout, chains = build(json.load(stream))
+        plan = json.load(stream)
+    layout, chains = build(plan)
     with open(arguments.layout, "w") as out:
         out.write(layout)
+    if arguments.in_use_layout:
+        with open(arguments.in_use_layout, "w") as out:
+            out.write(build(plan, IN_USE)[0])
+    if arguments.in_use_table:
+        with open(arguments.in_use_table, "w") as out:
+            out.write(table(plan))
     if arguments.chains:
         with open(arguments.chains, "w") as out:
             json.dump(chains, out, indent=1)

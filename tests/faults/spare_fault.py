@@ -6,8 +6,11 @@ import sys
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 PLAN = os.environ.get("SPARE_PLAN", os.path.join(os.path.dirname(__file__), "..", "..", "eco", "spare_plan.json"))
 MODES = ("input_floating", "group_removed", "group_redundant", "group_renumbered", "master_swapped",
-         "output_loaded", "tie_shared", "net_renamed", "on_chain", "list_row_removed", "list_moved")
-USAGE = f"usage: spare_fault.py MODE [CHAINS] FILE, with MODE one of {', '.join(MODES)}"
+         "output_loaded", "tie_shared", "net_renamed", "on_chain", "list_row_removed", "list_moved",
+         "in_use_on_tie", "in_use_other_net", "free_spare_wired", "in_use_input_floating", "list_use_cleared")
+IN_USE_MODES = ("in_use_on_tie", "in_use_other_net", "free_spare_wired", "in_use_input_floating")
+USAGE = (f"usage: spare_fault.py MODE [CHAINS or IN-USE TABLE] FILE, with MODE one of {', '.join(MODES)}; "
+         f"the modes {', '.join(IN_USE_MODES)} take the table")
 
 mode = sys.argv[1] if len(sys.argv) > 1 else ""
 
@@ -167,6 +170,37 @@ def losses(found, groups, prefix, cells):
     return result
 
 
+# rows of an in-use table as (instance, reads)
+def in_use_rows(path):
+    rows = []
+    for line in open(path).read().splitlines()[1:]:
+        if line.strip() and not line.startswith("#"):
+            name, _, reads, _ = line.split("\t")
+            rows.append((name, dict(item.split("=", 1) for item in reads.split())))
+    if not rows:
+        fail(f"no spare in use in {path}")
+    return rows
+
+
+# one pin onto another net, or off every net when the net is None
+def move_pin(path, inst, pin, net_name):
+    taken = []
+
+    def edits(name, text):
+        if name.replace("\\", "") == net_name:
+            head, _, tail = text.partition(name)
+            return f"{head}{name} ( {inst} {pin} ){tail}"
+        changed = pair(inst, pin).sub("", text)
+        if changed != text:
+            taken.append(name)
+        return changed
+    output = edit_nets(path, edits)
+    if not taken:
+        fail(f"{inst}/{pin} is on no net")
+    rewrite(path, output)
+    return taken[0]
+
+
 def remove_group(path, group, members):
     output = []
     dropped = 0
@@ -201,6 +235,17 @@ def main():
     cells = [tie["cell"] for tie in plan["ties"].values()] + [spare["cell"] for spare in plan["spares"]]
 
     # spare list faults
+    if mode == "list_use_cleared":
+        lines = open(path).readlines()
+        row = next((index for index, line in enumerate(lines)
+                    if line.startswith(prefix) and line.rstrip("\n").split("\t")[-1] != "free"), None)
+        if row is None:
+            fail(f"no spare in use in {path}")
+        fields = lines[row].rstrip("\n").split("\t")
+        lines[row] = "\t".join(fields[:-1] + ["free"]) + "\n"
+        rewrite(path, lines)
+        print(f"spare_fault {mode}: {fields[0]} marked free in {path}, not {fields[-1]}")
+        return
     if mode in ("list_row_removed", "list_moved"):
         lines = open(path).readlines()
         rows = [index for index, line in enumerate(lines)
@@ -326,6 +371,41 @@ def main():
             return text
         rewrite(path, edit_nets(path, edits))
         print(f"spare_fault {mode}: net {old} renamed {new}")
+
+    # spares in use, from the first row of the table that fits
+    elif mode in IN_USE_MODES:
+        rows = in_use_rows(sys.argv[2])
+        inputs = {spare["cell"]: spare["inputs"] for spare in plan["spares"]}
+        rule = re.compile(r"^" + re.escape(prefix) + r"(\d{2})_(.+)$")
+        name, reads = rows[0]
+        number, cell = rule.match(name).groups()
+        if mode == "in_use_on_tie":
+            pin, wanted = next(iter(reads.items()))
+            tie = f"{prefix}{number}_{inputs[cell][pin]}"
+            move_pin(path, name, pin, tie)
+            print(f"spare_fault {mode}: {name}/{pin} moved from {wanted} back onto {tie}")
+        elif mode == "in_use_other_net":
+            pin, wanted = next(iter(reads.items()))
+            other = next((net for _, other_reads in rows[1:] for net in other_reads.values() if net != wanted), None)
+            if other is None:
+                fail(f"no other row of {sys.argv[2]} reads a net other than {wanted}")
+            move_pin(path, name, pin, other)
+            print(f"spare_fault {mode}: {name}/{pin} moved from {wanted} onto {other}")
+        elif mode == "free_spare_wired":
+            listed = {row_name for row_name, _ in rows}
+            spare = next(spare for spare in plan["spares"] if f"{prefix}{number}_{spare['cell']}" not in listed)
+            inst, pin = f"{prefix}{number}_{spare['cell']}", next(iter(spare["inputs"]))
+            wanted = next(iter(reads.values()))
+            tie = move_pin(path, inst, pin, wanted)
+            print(f"spare_fault {mode}: {inst}/{pin} moved from {tie} onto {wanted}, which {name} reads")
+        else:
+            found_row = next(((row_name, pin) for row_name, row_reads in rows
+                              for pin in inputs[rule.match(row_name).group(2)] if pin not in row_reads), None)
+            if found_row is None:
+                fail(f"no spare in use of {sys.argv[2]} keeps an input on its tie")
+            inst, pin = found_row
+            tie = move_pin(path, inst, pin, None)
+            print(f"spare_fault {mode}: {inst}/{pin} taken off {tie}")
 
     # scan flop onto the first chain
     elif mode == "on_chain":

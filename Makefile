@@ -144,7 +144,7 @@ check-floorplan:
 
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
-include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk
+include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \

@@ -14,13 +14,16 @@ ECO_OFF_CELL = DFFLQNx1_ASAP7_75t_R
 
 .PHONY: eco-src eco-synth eco-place eco-route eco eco-views
 
-# patched copy of the rtl and testbench
+# patched copy of the rtl and testbench (folder, patches in order)
+define patched_copy
+	rm -rf $(1).new && mkdir -p $(1).new
+	cp -r rtl tb design.json $(1).new/
+	for patch in $(2); do patch -s -p1 -d $(1).new < $$patch || exit 1; done
+	sed -i -e 's#"\(rtl\|tb\)/#"$(1)/\1/#g' $(1).new/design.json
+	rm -rf $(1) && mv $(1).new $(1)
+endef
 eco-src:
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	cp -r rtl tb design.json $(ECO_SRC).new/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
-	sed -i -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC).new/design.json
-	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # The sub-makes that run release 1.0's recipes on the ECO's layout name its
 # files with their own rules, so these stand only in the top make.

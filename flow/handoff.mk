@@ -104,7 +104,7 @@ views-check:
 	$(PYTHON_EXE) scripts/check_views.py gds $(HANDOFF_VIEWS)/ost.gds $(HANDOFF_VIEWS)/ost.lef \
 	  > $(VIEWS_LOGS)/gds.log 2>&1 || status=1; \
 	$(foreach corner,slow fast,$(call views_sta,netlist,$(corner)) $(call views_sta,liberty,$(corner))) \
-	$(if $(SPARE_LIST),python3 scripts/check_views.py spares $(SPARE_LIST) $(HANDOFF_DEF) \
+	$(if $(SPARE_LIST),python3 scripts/check_views.py spares $(SPARE_LIST) $(HANDOFF_DEF)$(if $(SPARE_IN_USE), --in-use $(SPARE_IN_USE)) \
 	  > $(VIEWS_LOGS)/spares.log 2>&1 || status=1;) \
 	for step in $(VIEWS_STEPS); do \
 	  echo "$$step"; \

@@ -19,6 +19,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# PICTURE_NETS (a file of net names) leaves only those nets' wires in view
+if {[info exists ::env(PICTURE_NETS)]} {
+  set file [open $::env(PICTURE_NETS)]
+  set shown {}
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set shown $name 1
+  }
+  close $file
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $shown [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 set pixels 700
 if {[info exists ::env(PICTURE_PIXELS)]} {
   set pixels $::env(PICTURE_PIXELS)

@@ -199,18 +199,20 @@ equiv-layout: $(RESULTS_DIR)/2_place.odb
 
 include model/murphi/model.mk
 
-# The function checks of release 1.0 and of the ECO's patched copy run side by side.
+# The function checks of release 1.0 and of the patched copies of releases 1.1
+# and 1.3 run side by side.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-.PHONY: ci-function ci-eco-function
+.PHONY: ci-function ci-eco-function ci-ring-function
 ci:
-	$(MAKE) -j2 ci-function ci-eco-function
+	$(MAKE) -j3 ci-function ci-eco-function ci-ring-function
 	$(MAKE) eco-tap-rtl
+	$(MAKE) ring-bench
 	$(MAKE) spare-check-cases
 	$(MAKE) place
 	$(MAKE) gate check-floorplan scan-check
 	$(MAKE) equiv-layout
 	$(SIGNOFF) run signoff/ost.toml --early $(RESULTS_DIR)/2_place.def --out build/ci/early
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 12 passed, 0 failed"
 
 ci-function:
 	@mkdir -p build/ci
@@ -223,6 +225,12 @@ ci-eco-function: eco-src
 	$(SIGNOFF) run signoff/ost_tap.toml --only $(FUNCTION_CHECKS) --out build/ci/eco_function > build/ci/eco_function.log 2>&1 \
 	  || { cat build/ci/eco_function.log; exit 1; }
 	cat build/ci/eco_function.log
+
+ci-ring-function: ring-src
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/ost_ring.toml --only $(FUNCTION_CHECKS) --out build/ci/ring_function > build/ci/ring_function.log 2>&1 \
+	  || { cat build/ci/ring_function.log; exit 1; }
+	cat build/ci/ring_function.log
 
 clean-pnr:
 	rm -rf $(RESULTS_DIR)

@@ -19,13 +19,17 @@ plusargs = ["+seed=1"]
 top = "ring_chain_tb"
 files = ["build/ring/src/tb/ring_chain_tb.sv"]
 
-# release 1.2's routed layout, changed in the signal metal alone
+# release 1.2's routed layout, changed in the router's metal alone
+# Sign-off holds the wires, vias and fill of the layers named here. The change
+# may touch M1 to M7 and V1 to V6, where the block's signals run, so these
+# are the layers of the power mesh above them, and base_layers holds the
+# cells' own layers below.
 [frozen]
 start = "build/spare/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["ring_node_select*"]
-reason = "release 1.3 adds the two ring node select inputs on the east edge; the logic change is made with spare cells already placed, and the router's layers M1 to M7 carry it"
+reason = "release 1.3 adds the two ring node select inputs, on the east edge north of ring_out_data[47]"
 
 # the plan's 26 nets: 11 new and 15 whose pins changed, and no other
 [[goal]]
@@ -47,3 +51,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 26
+
+# own check of the spares in use, seen to fail on a planted fault
+[[fault]]
+name = "ring_spare_input_on_tie"
+build = "python3 tests/faults/spare_fault.py in_use_on_tie eco/ring_spares.tsv build/ring/pnr/final.def"
+command = "make spare-check SPARE_IN_USE=eco/ring_spares.tsv SPARE_DEF=build/ring/pnr/final.def SPARE_CHECK_DIR=build/ring/spare_check"
+says = "FAIL  in use: spare_g72_xor2"
+needs = ["build/ring/pnr/final.def", "build/eco/scan/chains.json"]

@@ -24,7 +24,7 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # functional ports
 # The tester holds the functional inputs still and ignores the functional outputs while the chains
 # shift. Bound them to half the shift period and drop their hold checks.
-set inputs [get_ports {cli_valid cli_data[*] exc_valid exc_data[*] rpt_ready md_in_valid md_in_data[*] ring_in_valid ring_in_data[*] tms tdi}]
+set inputs [concat [get_ports {cli_valid cli_data[*] exc_valid exc_data[*] rpt_ready md_in_valid md_in_data[*] tms tdi}] [get_ports -filter "direction == input && name != ring_clk && name != ring_rst_n" ring_*]]
 set outputs [get_ports {cli_ready exc_ready rpt_valid rpt_data[*] md_out_valid md_out_data[*] ring_out_valid ring_out_data[*] tdo}]
 set_max_delay $shift_budget -ignore_clock_latency -from $inputs
 set_false_path -hold -from $inputs

@@ -59,6 +59,8 @@ Clocks and modes
 
 Every clock has 35 ps of setup and 8 ps of hold uncertainty in every mode.
 
+The ring's inputs are named by one query on the ``ring_`` prefix that leaves out ``ring_clk`` and ``ring_rst_n``, in ``interfaces.sdc`` and in the functional inputs of ``shift.sdc``. Release 1.3's ``ring_node_select`` is therefore timed as a ring input with the ring's budget, and held with the other functional inputs in shift, while releases 1.0 to 1.2 get the same constraints as with the ports listed by name.
+
 Exceptions
 ==========
 

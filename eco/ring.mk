@@ -65,6 +65,7 @@ endif
 # spare list with the spares in use marked
 RING_HANDOFF = $(RING_DIR)/handoff
 RING_SCAN = SCAN_CHAINS=$(ECO_DIR)/scan/chains.json SCAN_OUT=$(RING_DIR)/scan_procedure SCAN_WORK=$(RING_DIR)/scan \
+  SCAN_DESIGN=$(RING_SRC)/design.json \
   SCAN_EXEMPT="flow/scan_exempt.tsv eco/scan_exempt.tsv eco/spare_scan_exempt.tsv"
 RING_SPARE_CHECK = SPARE_DEF=$(RING_PNR)/final.def SPARE_IN_USE=$(RING_SPARES) SPARE_LIST=$(RING_HANDOFF)/ost_spares.tsv \
   SPARE_CHECK_DIR=$(RING_DIR)/spare_check SPARE_LIST_DIR=$(RING_DIR)/list_check

@@ -2,6 +2,7 @@
 """Write the scan shift and capture procedure of the block for pattern generation."""
 
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import json
@@ -70,11 +71,24 @@ def port_base(pattern):
     return re.sub(r"\[.*$", "", pattern)
 
 
-def held_inputs(shift_text):
-    found = re.search(r"set inputs \[get_ports \{([^}]+)\}\]", shift_text)
+def held_inputs(shift_text, ports):
+    found = re.search(r"^set inputs (.*)$", shift_text, re.M)
     if not found:
         raise SystemExit("scan procedure: shift.sdc names no functional inputs (set inputs)")
-    return [port_base(pattern) for pattern in found.group(1).split()]
+    held = []
+    for names in re.findall(r"get_ports \{([^}]+)\}", found.group(1)):
+        held += [port_base(pattern) for pattern in names.split()]
+
+    # ring inputs by filter: every input of the pattern but the names excluded
+    for expression, pattern in re.findall(r'get_ports -filter "([^"]+)" (\S+?)\]', found.group(1)):
+        excluded = re.findall(r"name != (\S+)", expression)
+        if "direction == input" not in expression:
+            raise SystemExit(f"scan procedure: cannot read the filter {expression!r} of shift.sdc")
+        held += [port["name"] for port in ports if port["direction"] == "input"
+                 and fnmatch.fnmatchcase(port["name"], pattern) and port["name"] not in excluded]
+    if not held:
+        raise SystemExit("scan procedure: shift.sdc names no functional inputs (set inputs)")
+    return held
 
 
 def shift_budget_fraction(shift_text):
@@ -249,7 +263,7 @@ def cycle(clock, input_share):
 
 
 def build(args):
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(Path(args.design).read_text())
     description = json.loads(Path(args.chains).read_text())
     constraints = Path(args.constraints)
     ports = top_ports(design)
@@ -290,7 +304,7 @@ def build(args):
     # pin values and clocks
     resets = [design["reset"]["port"]] + [reset["port"] for reset in design.get("more_resets", [])]
     test_reset = "trst_n" if "trst_n" in resets else None
-    held = held_inputs(shift_text)
+    held = held_inputs(shift_text, ports)
     clocks = {"shift": shift_clocks, "capture": capture_clocks}
     cases = {"shift": shift_cases, "capture": capture_cases}
 
@@ -496,6 +510,7 @@ def stil_text(procedure):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design whose top ports the procedure holds")
     parser.add_argument("--chains", default=str(ROOT / "build/scan/chains.json"))
     parser.add_argument("--exempt", nargs="+", default=[str(ROOT / "flow/scan_exempt.tsv")])
     parser.add_argument("--constraints", default=str(ROOT / "constraints"))

@@ -126,11 +126,13 @@ ring-bench: ring-src
 	grep '^BENCH FAIL' $(RING_BENCH)/1.2.log
 	@echo "ring-bench: PASS, the four-instance ring fails on release 1.2's rtl and passes on release 1.3's"
 
-# the changed nets between the TAP and the ring node, the other wires left out
-RING_PICTURE_AREA ?= 75 40 248 155
+# the changed nets near the ring node and the register file, and near the
+# TAP, the other wires left out
+RING_PICTURE_ring = 150 132 248.076 154.98
+RING_PICTURE_tap = 76 44 104 62
 ring-picture:
 	@mkdir -p $(RING_DIR)/reports
-	DEF=$(RING_PNR)/final.def PICTURE=$(abspath $(RING_DIR))/reports/ring.png PICTURE_AREA="$(RING_PICTURE_AREA)" \
-	  PICTURE_NETS=$(RING_PNR)/ring_nets.txt PICTURE_PIXELS=1000 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(RING_DIR)/reports/picture.log 2>&1 \
-	  || { tail -5 $(RING_DIR)/reports/picture.log; exit 1; }
+	$(foreach view,ring tap,DEF=$(RING_PNR)/final.def PICTURE=$(abspath $(RING_DIR))/reports/$(view).png \
+	  PICTURE_AREA="$(RING_PICTURE_$(view))" PICTURE_NETS=$(RING_PNR)/ring_nets.txt PICTURE_PIXELS=900 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(RING_DIR)/reports/$(view).log 2>&1 \
+	  || { tail -5 $(RING_DIR)/reports/$(view).log; exit 1; };)

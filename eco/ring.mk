@@ -54,7 +54,7 @@ $(RING_PNR)/final.odb: $(RING_PNR)/1_ring_edit.odb $(RING_STAMPS)/route.sum
 	  $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(RING_LOGS)/3_picture.log 2>&1
 	cp $(SPARE_PNR)/power_sources.toml $(RING_PNR)/
 
-ring: $(RING_PNR)/final.gds
+ring: $(RING_PNR)/final.gds $(RING_SYNTH_DIR)/ost.v
 $(RING_PNR)/final.gds: $(RING_PNR)/final.odb flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(RING_PNR)/final.def -rd out=$@ \
 	  -rd tech=$(KLAYOUT_TECH_FILE) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \

@@ -73,7 +73,8 @@ RING_VIEWS = RESULTS_DIR=$(RING_PNR) HANDOFF=$(RING_HANDOFF) HANDOFF_VIEWS=$(RIN
   HANDOFF_CHECK=$(RING_DIR)/handoff_check $(RING_SPARE_CHECK) $(RING_SCAN)
 .PHONY: ring-views ring-signoff ring-checks ring-scan-check ring-bench ring-picture
 ring-views: $(RING_DIR)/views.done
-$(RING_DIR)/views.done: $(RING_PNR)/final.gds $(ECO_DIR)/scan/chains.json
+# the scan procedure reads the patched copy's ports, which its synthesis makes
+$(RING_DIR)/views.done: $(RING_PNR)/final.gds $(RING_SYNTH_DIR)/ost.v $(ECO_DIR)/scan/chains.json
 	rm -f $(RING_HANDOFF)/ost.v $@
 	$(MAKE) views $(RING_VIEWS) -o $(RING_PNR)/final.gds
 	$(MAKE) spare-list $(RING_VIEWS)

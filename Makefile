@@ -120,7 +120,7 @@ $(HANDOFF)/ost.v: $(RESULTS_DIR)/final.gds flow/views.tcl flow/spef.tcl flow/cut
 	$(MAKE) handoff-sdc HANDOFF_OUT=$(HANDOFF)
 	$(MAKE) scan-procedure
 	cp $(SCAN_OUT)/ost_scan.json $(SCAN_OUT)/ost_scan.stil $(HANDOFF)/
-	python3 scripts/bist_svf.py --out $(HANDOFF)/ost_bist.svf
+	python3 scripts/bist_svf.py --out $(HANDOFF)/ost_bist.svf$(if $(SVF_IDCODE), --idcode $(SVF_IDCODE))
 	INPUT_DB=$(RESULTS_DIR)/final.odb CLOCK_TREE_BUILT=1 HANDOFF_DIR=$(HANDOFF) \
 	  $(PNR) flow/handoff.tcl > $(LOGS)/8_handoff.log 2>&1 || (tail -20 $(LOGS)/8_handoff.log; exit 1)
 

@@ -70,7 +70,7 @@ RING_SCAN = SCAN_CHAINS=$(ECO_DIR)/scan/chains.json SCAN_OUT=$(RING_DIR)/scan_pr
 RING_SPARE_CHECK = SPARE_DEF=$(RING_PNR)/final.def SPARE_IN_USE=$(RING_SPARES) SPARE_LIST=$(RING_HANDOFF)/ost_spares.tsv \
   SPARE_CHECK_DIR=$(RING_DIR)/spare_check SPARE_LIST_DIR=$(RING_DIR)/list_check
 RING_VIEWS = RESULTS_DIR=$(RING_PNR) HANDOFF=$(RING_HANDOFF) HANDOFF_VIEWS=$(RING_HANDOFF) VIEWS_RUN=$(RING_DIR)/views_session \
-  HANDOFF_CHECK=$(RING_DIR)/handoff_check $(RING_SPARE_CHECK) $(RING_SCAN)
+  HANDOFF_CHECK=$(RING_DIR)/handoff_check SVF_IDCODE=0x20057001 $(RING_SPARE_CHECK) $(RING_SCAN)
 .PHONY: ring-views ring-signoff ring-checks ring-scan-check ring-bench ring-picture
 ring-views: $(RING_DIR)/views.done
 # the scan procedure reads the patched copy's ports, which its synthesis makes
@@ -87,7 +87,7 @@ RING_OWN = $(RING_VIEWS) HANDOFF_REPORT=$(RING_SIGNOFF)/report.json SYNTH_NETLIS
   SCAN_DB=$(RING_PNR)/final.odb SCAN_NETLIST=$(RING_DIR)/scan/ost_final.v SCAN_PROCEDURE=$(RING_HANDOFF)/ost_scan.json \
   IR_DIR=$(RING_DIR)/ir IR_POWER=$(RING_DIR)/ir/instances.tsv FLOORPLAN_DEF=$(RING_PNR)/final.def \
   CLOCKS_DIR=$(RING_DIR)/reports/clocks CLOCKS_UNBUILT_DB=$(ECO_START)/2_place.odb CLOCKS_TIED_OFF='$(SPARE_PREFIX)*' \
-  SVF_DIR=$(RING_DIR)/svf SVF_NETLIST=$(RING_HANDOFF)/ost.v SVF_IDCODE=0x20057001 SVF_OLD_NETLIST=$(SPARE_HANDOFF)/ost.v \
+  SVF_DIR=$(RING_DIR)/svf SVF_NETLIST=$(RING_HANDOFF)/ost.v SVF_OLD_NETLIST=$(SPARE_HANDOFF)/ost.v \
   SIGNOFF_TIMING=$(RING_SIGNOFF)/timing PATHS_DIR=$(RING_DIR)/reports/signoff_paths
 ring-signoff: ring-views
 	$(SIGNOFF) run signoff/ost_ring.toml $(SIGNOFF_FLAGS)

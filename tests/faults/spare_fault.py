@@ -274,18 +274,8 @@ def main():
         spare = next((spare for spare in plan["spares"] if spare["cell"] == "nand2"), plan["spares"][0])
         pin = sorted(spare["inputs"])[-1]
         inst, net_name = f"{group}_{spare['cell']}", f"{group}_{spare['inputs'][pin]}"
-        taken = []
-
-        def edits(name, text):
-            changed = pair(inst, pin).sub("", text)
-            if changed != text:
-                taken.append(name)
-            return changed
-        output = edit_nets(path, edits)
-        if not taken:
-            fail(f"{inst}/{pin} is on no net")
-        rewrite(path, output)
-        print(f"spare_fault {mode}: {inst}/{pin} taken off {', '.join(taken)} (planned on {net_name})")
+        taken = move_pin(path, inst, pin, None)
+        print(f"spare_fault {mode}: {inst}/{pin} taken off {taken} (planned on {net_name})")
 
     elif mode in ("group_removed", "group_redundant"):
         loss = losses(found, groups, prefix, cells)

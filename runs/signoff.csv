@@ -15,6 +15,22 @@ ost,setup_slack_ns,0.048064
 ost,synth_cells,46976
 ost,timed_endpoints,88610
 ost,wire_length_um,631605
+ost_ring,bench_bist_cycles,10298
+ost_ring,bench_events_per_cycle,1.515
+ost_ring,bench_fill_latency_cycles,7
+ost_ring,cell_area_um2,9078.51
+ost_ring,core_area_um2,36724.3
+ost_ring,die_area_um2,38446.8
+ost_ring,excepted_endpoints,15850
+ost_ring,exceptions,38
+ost_ring,hold_slack_ns,0.012175
+ost_ring,max_delays_ns,56.176
+ost_ring,period_ns,1.176
+ost_ring,power_mw,90.9489
+ost_ring,setup_slack_ns,0.049429
+ost_ring,synth_cells,47530
+ost_ring,timed_endpoints,88558
+ost_ring,wire_length_um,632906
 ost_spare,bench_bist_cycles,10298
 ost_spare,bench_events_per_cycle,1.515
 ost_spare,bench_fill_latency_cycles,7

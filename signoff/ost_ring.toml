@@ -57,5 +57,5 @@ max = 26
 name = "ring_spare_input_on_tie"
 build = "python3 tests/faults/spare_fault.py in_use_on_tie eco/ring_spares.tsv build/ring/pnr/final.def"
 command = "make spare-check SPARE_IN_USE=eco/ring_spares.tsv SPARE_DEF=build/ring/pnr/final.def SPARE_CHECK_DIR=build/ring/spare_check"
-says = "FAIL  in use: spare_g72_xor2"
+says = "spare-check: FAIL in use: spare_g72_xor2"
 needs = ["build/ring/pnr/final.def", "build/eco/scan/chains.json"]

@@ -159,7 +159,7 @@ check(record_x > die_width / 2, f"record banks east of the centre (from x = {rec
 sides = [
     ("cli_*", "south", 0.0, 0.5), ("rpt_*", "south", 0.5, 1.0), ("core_*", "south", 0.4, 0.6),
     ("exc_*", "north", 0.2, 0.8), ("md_in_*", "west", 0.0, 1.0), ("md_out_*", "east", 0.0, 1.0),
-    ("ring_out_*", "east", 0.0, 1.0), ("ring_*", "west", 0.0, 1.0),
+    ("ring_out_*", "east", 0.0, 1.0), ("ring_node_select*", "east", 0.0, 1.0), ("ring_*", "west", 0.0, 1.0),
     ("tck", "west", 0.0, 1.0), ("trst_n", "west", 0.0, 1.0), ("tms", "west", 0.0, 1.0),
     ("tdi", "west", 0.0, 1.0), ("tdo", "west", 0.0, 1.0), ("scan_*", "west", 0.0, 1.0),
 ]

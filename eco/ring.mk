@@ -134,6 +134,6 @@ RING_PICTURE_tap = 76 44 104 62
 ring-picture:
 	@mkdir -p $(RING_DIR)/reports
 	$(foreach view,ring tap,DEF=$(RING_PNR)/final.def PICTURE=$(abspath $(RING_DIR))/reports/$(view).png \
-	  PICTURE_AREA="$(RING_PICTURE_$(view))" PICTURE_NETS=$(RING_PNR)/ring_nets.txt PICTURE_PIXELS=900 \
+	  PICTURE_AREA="$(RING_PICTURE_$(view))" PICTURE_NETS=$(RING_PNR)/ring_nets.txt PICTURE_PIXELS=450 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(RING_DIR)/reports/$(view).log 2>&1 \
 	  || { tail -5 $(RING_DIR)/reports/$(view).log; exit 1; };)

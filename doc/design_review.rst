@@ -78,3 +78,63 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - After a core reset and after BIST every record is written closed before the links open, and answers check the slot's valid bit.
      - late answer after a core reset, in the resets run: pass
+
+Release 1.3
+===========
+
+The plan's change for release 1.3 (*Jewelwing-OST plan*, Ring node select) was reviewed before the RTL and layout were changed, by a reviewer who had no part in it and who received only the requirements and the plan. The cases worked were the address of each select value on a ring of four, the compare's path at the slow corner with the spares' wire, the select in scan shift and capture, the four-state check, and what the chip must tie. The plan's address map, slack figures, capture logic of the IDCODE and ``ID`` bits and net count held in every case worked. The results in the last column come from run 013.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, result
+   * - Q1
+     - The plan gave the chip no rule for the select. A forgotten tie leaves a spare buffer's input floating, so two instances can answer 0x2A and none 0x28, and a select that changes while the ring runs can match a frame in two nodes or none.
+     - serious
+     - The integration notes give each instance's select, address and tie cells, and require that the select is never left open, never driven by logic, and changed only with every instance's ``ring_rst_n`` asserted. The interface states that a frame with the response bit set is never taken.
+     - four-instance bench (``ring_chain_tb``), every address answered by its own instance alone: pass, and fails on release 1.2's RTL
+   * - Q2
+     - ``ring_node_select`` had no port budget, so its path through the port buffer, 80 um of wire and the compare would go untimed.
+     - moderate
+     - The ring's input delays name every ring input but the clock and reset, so the select takes the ring budget of 2.5 ns with no exception.
+     - sign-off ``sdc``, ``constrained`` and ``slack`` on release 1.3: pass, the select's path has 1,659 ps of slack at SS
+   * - Q3
+     - The test description is silent on the select. Capture patterns made with the select free fail on the instances tied to other values, and six faults an instance (buffer input and output, and the gate's select input, each stuck at the tie value) cannot be tested.
+     - moderate
+     - The integration notes require the chip's patterns to hold each instance's select at its tie value in shift and capture, and list the six faults an instance as untestable by design.
+     - none in this project, since no pattern generator is run (listed in the README); the scan procedure holds the select in shift and the scan shift simulation passes
+   * - Q4
+     - With an open select and no ring traffic the four-state check passes, because ``ring_in_valid`` hides the compare. The first request then sends an unknown into the ring node.
+     - moderate
+     - The four-state check runs once for each select value on the RTL, the synthesized and the routed netlist, and once with the select unknown under a request, which must fail.
+     - ``make ring-checks`` (``xprop`` and ``xprop-placed``): pass for each value, and the unknown select fails as it must
+   * - Q5
+     - On a ring of four, a ring reset of one instance cuts the ring. A response of an instance before it is lost while it is in reset, and the instances after it cannot be reached.
+     - moderate
+     - The interface states that a frame arriving at a node in reset is lost, and the integration notes ask for one ring reset for all four instances, or a ring master that retries.
+     - four-instance bench, a frame sent while one instance alone is in ring reset is not forwarded, and a request in its first cycle out of reset is taken: pass
+   * - Q6
+     - Equivalence alone shows that the netlist matches the patched RTL, not that the patched RTL gives the right addresses on a ring, and the testbench of release 1.2 expects the old identification values.
+     - moderate
+     - The patch carries a four-instance bench and the main bench and TAP bench with the new values. The bench must fail on release 1.2's RTL.
+     - ``make ring-bench`` and the sign-off ``bench``, ``mutants`` and ``equiv`` checks: pass
+   * - Q7
+     - The plan placed the ring node in the west, while the change puts it 60 um from the east edge.
+     - minor
+     - The floorplan section gives the ring node's place in the layout (north edge, x 186 to 208 um), and the spare distances come from release 1.2's database.
+     - ``make ring-edit`` prints the spares it takes: as planned
+   * - Q8
+     - The new pins were missing from the plan's pin table and the hand-off views change.
+     - minor
+     - The pin table lists the select on the east edge, and the views of release 1.3 are written and read back on their own.
+     - ``make ring-views`` and ``views-check``: pass, and the floorplan check holds the select on the east edge
+   * - Q9
+     - Between two instances on one ring the two inside budgets and the uncertainty leave 35 ps of the 5 ns period for the chip's wire and skew, and the plan gives no inside figure.
+     - minor
+     - The integration notes give the ring ports' inside delays measured on release 1.3.
+     - the ring ports timed on release 1.3's hand-off views: 911 ps inside at the input, 246 ps at the output

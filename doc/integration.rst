@@ -201,7 +201,76 @@ A metal-only fix takes a spare as follows:
 2. Cut each input that the fix uses from its tie net, and route it and the spare's output to their new nets. Only wires and vias on M1 to M7 change.
 3. Leave every input that the fix does not use on a tie, at the level its function needs. An ``AOI22`` used as an ``AOI21`` moves ``B2`` from ``spare_gNN_lo`` to ``spare_gNN_hi``, for example. No input may float, and a tie cell keeps its net as long as one input of its group is on it.
 4. A spare flop's ``CLK`` goes to the nearest ``core_clk`` leaf net, which adds one sink to that leaf and must be timed again. ``dff_clear`` takes its ``RESETN`` from the reset that the fix needs, or from ``spare_gNN_hi``, and keeps ``SETN`` on ``spare_gNN_hi``. ``dff_scan`` keeps ``SE`` and ``SI`` on ``spare_gNN_lo`` unless the fix stitches it into a chain, which changes the chain description and the scan procedure.
-5. The used spare keeps its name, so the next release's list still finds it. That release is signed off with a frozen check against release 1.2's routed layout that keeps the cells, fill and taps in place and names the layers M1 to M7 and V1 to V6 as the only ones changed.
+5. The used spare keeps its name, so the next release's list still finds it. That release is signed off with a frozen check against release 1.2's routed layout that keeps the cells, fill and taps in place and holds the power mesh layers (``V7``, ``M8``, ``V8``, ``M9``), so that only the router's wires and vias on M1 to M7 and V1 to V6 change.
+
+Release 1.3
+===========
+
+Release 1.3 is release 1.2 changed in the metal layers alone. It adds the input ``ring_node_select[1:0]``, which sets the ring node's address, so that the chip's four instances can share one register ring, and it moves the identification values to those of a metal revision. Every cell of release 1.2, spares and fill included, keeps its master, place and orientation. Its views stand in ``build/ring/handoff/`` with the same file names, written by ``make ring-views``, and replace every view of release 1.2. Release 1.3 is one of four instances on the chip's ring, so the views are the same for each, and only the select's ties differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance on the ring
+     - ``ring_node_select[1]``
+     - ``ring_node_select[0]``
+     - node address
+   * - first (its ``ring_in`` from the ring master)
+     - ``TIELOx1``
+     - ``TIELOx1``
+     - 0x2A
+   * - second
+     - ``TIELOx1``
+     - ``TIEHIx1``
+     - 0x2B
+   * - third
+     - ``TIEHIx1``
+     - ``TIELOx1``
+     - 0x28
+   * - fourth (its ``ring_out`` back to the ring master)
+     - ``TIEHIx1``
+     - ``TIEHIx1``
+     - 0x29
+
+Any order of the four values along the ring works, as long as each instance has its own. Each select bit must be driven by a tie cell (``TIEHIx1_ASAP7_75t_R`` or ``TIELOx1_ASAP7_75t_R``), never left open and never driven by logic, because the select reaches the address compare without a register. An open select gives an unknown address, so two instances can answer one address and none another. The select may only change while every instance's ``ring_rst_n`` is asserted. The ring's master must never send a request with the response bit set, and every node passes such frames on unchanged.
+
+Between two instances the chip's wire and the ``ring_clk`` skew between them take what the two instances leave of the 5 ns period. On release 1.3's hand-off views at the slow corner (run 013), the latest ring input reaches its register 911 ps after the port (``ring_in_data[43]`` into ``u_ring_node.frame_q[25]``, 1,501 ps of slack against the 2.5 ns budget), the select 752 ps after its port, and ``ring_out_data`` leaves 246 ps after the clock reaches the ring node's registers, so about 3.8 ns of the period remain for the chip, less the setup time and the uncertainty.
+
+A node whose ``ring_rst_n`` is asserted drops every frame that reaches it, so on a ring of four a reset of one instance cuts the ring, and a response on its way from an instance before it is lost. The chip should therefore reset the ring of all four instances together, or its ring master must time out and retry an access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - identification
+     - releases 1.0 to 1.2
+     - release 1.3
+   * - ``ID`` register (ring register 0)
+     - 0x4F535401
+     - 0x4F535402
+   * - TAP IDCODE
+     - 0x10057001
+     - 0x20057001 (version 2)
+
+The LEF abstract gains two pins on the east edge, north of ``ring_out_data[47]``. The Liberty views gain the two inputs, with no arc to an output and setup and hold checks against ``ring_clk`` through the ring node. Every other pin keeps its shape and place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - centre (um)
+     - shape (um)
+   * - ``ring_node_select[0]``
+     - M6
+     - 248.041, 150.544
+     - 0.070 x 0.032
+   * - ``ring_node_select[1]``
+     - M4
+     - 248.034, 150.924
+     - 0.084 x 0.024
+
+In scan shift and capture each instance's select stays at its tie value. The chip's patterns must hold each instance's select at that value, and the select's port buffer and the input of its address gate cannot be tested for a fault stuck at the tie value (six faults an instance). Release 1.3's ``ost_bist.svf`` holds 16 tests: ahead of the 15 BIST tests, the test ``idcode`` resets the TAP and shifts IDCODE out against 0x20057001, so the tester sees a part of another revision fail at once. The spare list ``ost_spares.tsv`` of release 1.3 has a last column ``use``, which gives the function of each of the nine spares that the change took and ``free`` for the rest, and lists the new nets of the spares in use.
+
 
 Scan
 ====

@@ -464,7 +464,7 @@ Each clock domain has its own reset port, asserted asynchronously and released i
    * - ``core_rst_n``
      - Empties both pipelines, the forwarding buffer and the formatter, releases every client and exchange index entry and the overflow table (all orders are forgotten), clears the counters and sets the register file to its reset values, stops a BIST run, and restarts the sequence counter. ``cli_ready``, ``exc_ready``, ``rpt_valid`` and ``md_out_valid`` are low from the first rising edge of ``core_clk`` after the reset's assertion until it ends, and a report beat waiting at that edge is dropped.
    * - ``ring_rst_n``
-     - Resets the ring node and the ring side of the register handshake. ``ring_out_valid`` is low. An access whose request the core has not yet taken is lost; one that it has taken completes inside the core, and its response is lost.
+     - Resets the ring node and the ring side of the register handshake. ``ring_out_valid`` is low. An access whose request the core has not yet taken is lost; one that it has taken completes inside the core, and its response is lost. A frame that arrives while the node is in reset is lost, so on a ring of several instances a node in reset cuts the ring, and a response from an instance before it is lost too.
    * - ``trst_n``
      - Returns the TAP to Test-Logic-Reset, selects IDCODE and clears the BIST start and mask registers. A BIST run in progress is aborted and reports not done. The start register is cleared by ``trst_n`` even while ``tck`` is stopped.
 

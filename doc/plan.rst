@@ -321,7 +321,7 @@ The core area is the standard-cell area of the frozen netlist plus 11,938 um\ :s
 Macros and pins
 ---------------
 
-The floorplan follows the data flow. The exchange key banks and the back-pointer bank form a row along the north edge under the exchange pins. The client key banks form a row along the south edge in the west half, under the client pins. The record banks stand as one block of two facing pairs in the east centre, between both pipelines and above the formatter, which sits in the south-east under the report pins. All macro pins lie on the left edge on M4, so each pair faces a shared channel (one macro mirrored), and the channel holds that pair's collars and input and output flops. The pass-through stages sit at the west and east edges, and the bus crosses the die at mid-height. The ring node, TAP and BIST controller sit in the west.
+The floorplan follows the data flow. The exchange key banks and the back-pointer bank form a row along the north edge under the exchange pins. The client key banks form a row along the south edge in the west half, under the client pins. The record banks stand as one block of two facing pairs in the east centre, between both pipelines and above the formatter, which sits in the south-east under the report pins. All macro pins lie on the left edge on M4, so each pair faces a shared channel (one macro mirrored), and the channel holds that pair's collars and input and output flops. The pass-through stages sit at the west and east edges, and the bus crosses the die at mid-height. The TAP and BIST controller sit in the west. The placer put the ring node at the north edge in the east (x 186 to 208 um), beside the register file, and its input and output pins stay on the west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +338,8 @@ The floorplan follows the data flow. The exchange key banks and the back-pointer
      - west
    * - market data out, ring out
      - east
+   * - ``ring_node_select`` (release 1.3)
+     - east, north of ``ring_out_data[47]``
    * - ``core_clk``, ``core_rst_n``
      - south, centre
 
@@ -461,7 +463,7 @@ The netlist change follows the gates that synthesis made for release 1.2, found 
 
 Groups 72 to 76 lie around the ring node and the register file in the north-east, and groups 25 and 26 beside the TAP. The spares are the nearest of their kind to the logic, except that the compare's two ``XOR2`` gates are taken from groups 72 and 73, which lie between each address bit's driver and the compare, and group 74's own gate goes to the ``ID`` register, whose paths are in ``core_clk``. In release 1.2 the paths through these points had at least 279 ps of setup slack at the slow corner (``ID`` bit 1, a ring-to-core crossing bound to one ``core_clk`` period), 1.7 ns on the ring compare and 19 ns in the TAP, and over 100 ps of hold. A gate and 80 um of wire add about 50 ps.
 
-The two select pins stand on the east edge on M4 and M6, just north of ``ring_out_data[47]``, because the compare sits 60 um from the east edge and 180 um from the west edge. The change touches 26 nets: the 11 new ones (two port nets, two buffered selects and seven gate outputs) and 15 that exist (the two address bits, the two IDCODE and two ``ID`` ``D`` nets, the IDCODE capture net, the "not register 0" net, and the low tie nets of the seven groups used). No other net may be laid again. The router works only on these nets, with every other net held as it lies, so that the clock nets and their neighbours keep their wires. Only wires and vias on M1 to M7 (``V1`` to ``V6``) change, and cells, fill and taps keep their masters and places.
+The select is a ring input, so the ring's budget of 2.5 ns times it like ``ring_in_data`` (see Port budgets) and no exception is needed. The two select pins stand on the east edge on M6 and M4, just north of ``ring_out_data[47]``, because the compare sits 60 um from the east edge and 180 um from the west edge. The change touches 26 nets: the 11 new ones (two port nets, two buffered selects and seven gate outputs) and 15 that exist (the two address bits, the two IDCODE and two ``ID`` ``D`` nets, the IDCODE capture net, the "not register 0" net, and the low tie nets of the seven groups used). No other net may be laid again. The router works only on these nets, with every other net held as it lies, so that the clock nets and their neighbours keep their wires. Only wires and vias on M1 to M7 (``V1`` to ``V6``) change, and cells, fill and taps keep their masters and places.
 
 Port budgets
 ============

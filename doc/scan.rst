@@ -293,6 +293,11 @@ Release 1.2
 
 Release 1.2 keeps release 1.1's chains, procedure and STIL file. Its 71 spare groups each hold one ``SDFHx1`` (``spare_gNN_dff_scan``) and one ``DFFASRHQNx1``, with ``CLK``, ``D``, ``SE`` and ``SI`` on the group's low tie. They are on no chain and are never observed, so the procedure does not list them. ``eco/spare_scan_exempt.tsv`` holds their row of the exemption tables, and the chain and floorplan checks let a scan cell off the chains only under such a row. A metal-only fix that needs a new register scanned cuts the spare's ``SI`` and ``SE`` from the tie, joins ``SE`` to ``scan_en`` and ``SI`` into a chain, and must then rewrite the chain description and the procedure.
 
+Release 1.3
+===========
+
+Release 1.3 keeps release 1.2's chains. Its procedure is written from the patched copy's ports (``--design``), so ``ring_node_select`` joins the functional inputs that the tester holds at 0 in shift, and it is free in capture like the other functional inputs. On the chip each instance's select is tied, so the chip's patterns must hold every instance's select at its own tie value in shift and capture. The select's port buffer and the select input of its address gate are then fixed at that value, and a fault stuck at it (six an instance) cannot be tested. No pattern generator was run on this block, so the coverage of the address compare has not been measured.
+
 Checks
 ======
 

@@ -140,8 +140,18 @@ over the core without fill.
      - 0
      - 21,204 (58%)
      - ``ost_spare``: SIGNOFF PASS, whole run (+50.0 / +12.2 ps); release run SIGNOFF PASS, the fault caught
+   * - `013 <013-ring-select.rst>`_
+     - a3f04a7
+     - ring node select in the metal of run 012's routed database to GDS, and from a clean checkout
+     - +31.5
+     - 0
+     - +27.3 / +10.6
+     - 0
+     - 0
+     - 21,204 (58%)
+     - ``ost_ring``: whole run passes every check but the planted fault's, then faults alone pass (+49.4 / +12.2 ps); release run SIGNOFF PASS, the fault caught
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.
-Run 012's figure comes from the incremental global route of its 142 tie nets, and run 011 reported
-none.
+Run 012's figure comes from the incremental global route of its 142 tie nets, run 013's from the
+global route of its 26 nets with every other net held, and run 011 reported none.

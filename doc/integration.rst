@@ -206,7 +206,7 @@ A metal-only fix takes a spare as follows:
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2 changed in the metal layers alone. It adds the input ``ring_node_select[1:0]``, which sets the ring node's address, so that the chip's four instances can share one register ring, and it moves the identification values to those of a metal revision. Every cell of release 1.2, spares and fill included, keeps its master, place and orientation. Its views stand in ``build/ring/handoff/`` with the same file names, written by ``make ring-views``, and replace every view of release 1.2. Release 1.3 is one of four instances on the chip's ring, so the views are the same for each, and only the select's ties differ.
+Release 1.3 is release 1.2 changed in the metal layers alone. It adds the input ``ring_node_select[1:0]``, which sets the ring node's address, so that the chip's four instances can share one register ring, and it moves the identification values to those of a metal revision. Every cell of release 1.2, spares and fill included, keeps its master, place and orientation. Its views stand in ``build/ring/handoff/`` with the same file names, written by ``make ring-views``, and replace every view of release 1.2. The chip places the block four times on its ring, with the same views for each instance and only the select's ties different.
 
 .. list-table::
    :header-rows: 1

@@ -175,6 +175,19 @@ In the same clean checkout, before the release run, the whole run of ``signoff/o
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ost_spare: 31 passed; not applicable: antenna, rebuilt, levels
 
+After the release run the same clean checkout was pulled to 97d35d6, and the whole runs of the two other configurations passed on the layouts rebuilt there. ``signoff run signoff/ost_tap.toml`` took 2,317 s::
+
+    PASS  frozen       6 of 6 items passed, 360 s
+    PASS  faults       2 of 2 items passed, 14 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ost_tap: 31 passed; not applicable: antenna, rebuilt, levels
+
+``signoff run signoff/ost.toml`` took 2,031 s::
+
+    PASS  faults       3 of 3 items passed, 26 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ost: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 CI ran on 97d35d6 in a fresh clone with an empty ``HOME`` (``ci: 12 passed, 0 failed``, 1,065 s, beside the release run), with the function checks of ``signoff/ost_ring.toml`` and the four-instance ring test on releases 1.2 and 1.3.
 
 The project's own checks

@@ -2,6 +2,13 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/scan.mk
 include flow/settings.mk
+# A speed grade (make GRADE=1g) sets its own netlist, constraints, layout
+# folder and settings on top of release 1.0's.
+GRADE ?=
+GRADE_SETTINGS = $(if $(GRADE),flow/settings_$(GRADE).mk)
+ifneq ($(GRADE),)
+include $(GRADE_SETTINGS)
+endif
 include flow/scan.mk
 
 OPENROAD ?= openroad
@@ -10,13 +17,15 @@ SIGNOFF ?= signoff
 
 export NETLIST ?= $(SYNTH_NETLIST)
 export SDC_FILE ?= constraints/func.sdc
+# Every mode's constraints stand in the folder of the functional mode's.
+CONSTRAINTS ?= $(patsubst %/,%,$(dir $(SDC_FILE)))
 export RESULTS_DIR ?= build/pnr
 STAMPS = $(RESULTS_DIR)/stamps
 LOGS = $(RESULTS_DIR)/logs
 HOOKS = $(wildcard tools/hooks/*.tcl)
 # The tool include also holds the synthesis, simulation and equivalence
 # commands, so a stage stamps the router's command line rather than the file.
-FLOW_COMMON = flow/open.tcl flow/settings.mk $(HOOKS)
+FLOW_COMMON = flow/open.tcl flow/settings.mk $(GRADE_SETTINGS) $(HOOKS)
 
 .PHONY: all synth outline floorplan place cts route finish gds views early check-floorplan picture \
   signoff sim model model-check equiv equiv-layout gate ci clean-pnr FORCE
@@ -47,7 +56,7 @@ outline: $(SYNTH_NETLIST)
 # floorplan, macros, grid and pins
 floorplan: $(RESULTS_DIR)/1_floorplan.odb
 $(STAMPS)/floorplan.sum: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC_FILE) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl $(wildcard flow/scan_swap.tcl))
+	$(call stamp,$(NETLIST) $(SDC_FILE) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl $(if $(PINS_DEF),flow/pins_from_def.tcl $(PINS_DEF)) $(wildcard flow/scan_swap.tcl) $(SCAN_EXEMPT_FILES))
 $(RESULTS_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 	@mkdir -p $(LOGS)
 	$(PNR) flow/floorplan.tcl > $(LOGS)/1_floorplan.log 2>&1 || (tail -20 $(LOGS)/1_floorplan.log; exit 1)
@@ -55,11 +64,11 @@ $(RESULTS_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
 # placement
 place: $(RESULTS_DIR)/2_place.odb
 $(STAMPS)/place.sum: FORCE
-	$(call stamp,$(STAMPS)/floorplan.sum $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(wildcard constraints/bist.sdc))
+	$(call stamp,$(STAMPS)/floorplan.sum $(FLOW_COMMON) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(wildcard $(CONSTRAINTS)/bist.sdc) $(SCAN_EXEMPT_FILES))
 $(RESULTS_DIR)/2_place.odb: $(RESULTS_DIR)/1_floorplan.odb $(STAMPS)/place.sum
 	INPUT_DB=$< $(PNR) flow/place.tcl > $(LOGS)/2_place.log 2>&1 || (tail -20 $(LOGS)/2_place.log; exit 1)
 	INPUT_DB=$@ $(PNR) flow/report.tcl > $(LOGS)/2_place_func.rpt 2>&1
-	if [ -f constraints/bist.sdc ]; then INPUT_DB=$@ SDC_FILE=constraints/bist.sdc \
+	if [ -f $(CONSTRAINTS)/bist.sdc ]; then INPUT_DB=$@ SDC_FILE=$(CONSTRAINTS)/bist.sdc \
 	  $(PNR) flow/report.tcl > $(LOGS)/2_place_bist.rpt 2>&1; fi
 
 # clock tree
@@ -109,7 +118,8 @@ $(HANDOFF)/ost.v: $(RESULTS_DIR)/final.gds flow/views.tcl flow/spef.tcl flow/cut
 	  > $(LOGS)/8_spef.log 2>&1 || (tail -20 $(LOGS)/8_spef.log; exit 1)
 	for corner in $(CORNERS); do cp $(HANDOFF)/ost.spef $(HANDOFF)/ost_$$corner.spef; done
 	rm $(HANDOFF)/ost.spef
-	for file in constraints/*.sdc; do sed '/set_driving_cell/d' $$file > $(VIEWS_RUN)/$$file; done
+	for file in constraints/*.sdc constraints/*/*.sdc; do mkdir -p $(VIEWS_RUN)/$$(dirname $$file); \
+	  sed '/set_driving_cell/d' $$file > $(VIEWS_RUN)/$$file; done
 	ln -s $(abspath flow) $(abspath tools) $(VIEWS_RUN)/
 	for corner in $(CORNERS); do \
 	  (cd $(VIEWS_RUN) && CORNERS=$$corner INPUT_DB=$(abspath $(RESULTS_DIR))/final.odb CLOCK_TREE_BUILT=1 \
@@ -145,6 +155,7 @@ check-floorplan:
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
 include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk
+include grade/grade.mk tools/grade.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \
@@ -168,7 +179,7 @@ signoff: views
 MODES = func shift capture bist
 gate: $(RESULTS_DIR)/2_place.odb
 	for mode in $(MODES); do \
-	  INPUT_DB=$< SDC_FILE=constraints/$$mode.sdc $(PNR) flow/gate.tcl > $(LOGS)/gate_$$mode.log 2>&1 \
+	  INPUT_DB=$< SDC_FILE=$(CONSTRAINTS)/$$mode.sdc $(PNR) flow/gate.tcl > $(LOGS)/gate_$$mode.log 2>&1 \
 	    || { tail -20 $(LOGS)/gate_$$mode.log; exit 1; }; \
 	  if grep -E 'STA-[0-9]+.*(not found|matches nothing|no objects)' $(LOGS)/gate_$$mode.log; then exit 1; fi; \
 	done

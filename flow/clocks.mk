@@ -4,7 +4,7 @@ CLOCKS_DB ?= $(RESULTS_DIR)/final.odb
 CLOCKS_UNBUILT_DB ?= $(RESULTS_DIR)/2_place.odb
 CLOCK_CASE ?=
 CLOCKS_TIED_OFF ?=
-CLOCKS_ENV = SDC_FILE=constraints/func.sdc CLOCK_TREE_BUILT=1 SRAM_CLOCK_PINS=13 \
+CLOCKS_ENV = SDC_FILE=$(CONSTRAINTS)/func.sdc CLOCK_TREE_BUILT=1 SRAM_CLOCK_PINS=13 \
   $(if $(CLOCKS_TIED_OFF),CLOCKS_TIED_OFF="$(CLOCKS_TIED_OFF)")
 
 # A placed database without a tree and a database with one SRAM clock pin

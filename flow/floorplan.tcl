@@ -19,5 +19,10 @@ save_stage 1_2_macros
 source flow/pdn.tcl
 save_stage 1_3_pdn
 
-source flow/pins.tcl
+# Pins come from the edge table, or as an earlier release's layout has them.
+if {[info exists ::env(PINS_DEF)] && $::env(PINS_DEF) ne ""} {
+  source flow/pins_from_def.tcl
+} else {
+  source flow/pins.tcl
+}
 save_stage 1_floorplan

@@ -19,7 +19,7 @@ handoff-sdc:
 	rm -rf $(HANDOFF_CHECK)/sdc $(HANDOFF_OUT)/constraints
 	mkdir -p $(HANDOFF_CHECK)/sdc/bad $(HANDOFF_OUT)/constraints
 	for mode in $(HANDOFF_MODES); do \
-	  $(HANDOFF_SDC_ENV) SDC_FILE=constraints/$$mode.sdc HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_CHECK)/sdc \
+	  $(HANDOFF_SDC_ENV) SDC_FILE=$(CONSTRAINTS)/$$mode.sdc HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_WORK=$(HANDOFF_CHECK)/sdc \
 	    $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc/$$mode.log 2>&1 \
 	    || { tail -5 $(HANDOFF_CHECK)/sdc/$$mode.log; exit 1; }; \
 	  grep '^handoff-sdc:' $(HANDOFF_CHECK)/sdc/$$mode.log; \

@@ -7,7 +7,8 @@ IR_POWER ?= build/ir/instances.tsv
 IR_BUMPS ?= signoff/ost.bumps.toml
 IR_SCENARIOS ?= peak bist_a bist_b
 IR_BAD_BUMPS = tests/cases/bumps_single.toml
-IR_ENV = IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_LIMITS=signoff/ost.limits.toml \
+IR_LIMITS ?= signoff/ost.limits.toml
+IR_ENV = IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_LIMITS=$(IR_LIMITS) IR_SDC=$(CONSTRAINTS)/bist.sdc \
   IR_LIB_FILES="$(call corner_libs,TT) $(MACRO_LIBS)"
 
 # A single feed point a net must fail on its drop, or the check has lost its teeth.

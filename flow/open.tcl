@@ -59,14 +59,15 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 hook constraints
 
-# Repairs also see the other modes, each at both corners, since their hold
+# Repairs also see the other modes, from the folder of the main mode's
+# constraints, each at both corners, since their hold
 # paths (synchronizers in shift, the SRAM collars in capture and bist) and the
 # collar selects in capture are held still in the functional mode. The SRAM
 # inputs ask 50 ps of hold and their clock pins join the tree after it is
 # balanced, so repair keeps a margin of its own there in every mode.
 proc set_repair_constraints {} {
   foreach mode $::env(OTHER_MODES) {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode [file join [file dirname $::env(SDC_FILE)] $mode.sdc]
     foreach corner $::env(CORNERS) {
       define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
     }

@@ -59,6 +59,14 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# A grade that asks for it repairs setup at placement too, with ideal clocks,
+# so that the placed slack shows what the netlist and the floorplan allow.
+if {[info exists ::env(PLACE_REPAIR_TIMING)] && $::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  detailed_placement
+  check_placement
+}
 save_stage 2_place
 
 # netlist of the placed design, for the equivalence check

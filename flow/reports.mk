@@ -12,7 +12,7 @@ worst-paths:
 	@mkdir -p $(PATHS_DIR)/bad
 	rm -f $(PATHS_DIR)/*.txt $(PATHS_DIR)/*.rst $(PATHS_DIR)/final.spef
 	for mode in $(REPORT_MODES); do \
-	  $(REPORT_ENV) SDC_FILE=constraints/$$mode.sdc PATHS_DIR=$(PATHS_DIR) PATHS_SPEF=$(PATHS_DIR)/final.spef \
+	  $(REPORT_ENV) SDC_FILE=$(CONSTRAINTS)/$$mode.sdc PATHS_DIR=$(PATHS_DIR) PATHS_SPEF=$(PATHS_DIR)/final.spef \
 	    $(PNR) scripts/worst_paths.tcl > $(PATHS_DIR)/$$mode.log 2>&1 || { tail -20 $(PATHS_DIR)/$$mode.log; exit 1; }; \
 	done
 	cat $(foreach mode,$(REPORT_MODES),$(PATHS_DIR)/$(mode).rst) > $(PATHS_DIR)/summary.rst
@@ -26,7 +26,7 @@ exceptions:
 	@mkdir -p $(EXCEPTIONS_DIR)/bad
 	rm -f $(EXCEPTIONS_DIR)/*.txt
 	for mode in $(REPORT_MODES); do \
-	  $(REPORT_ENV) SDC_FILE=constraints/$$mode.sdc EXCEPTIONS_DIR=$(EXCEPTIONS_DIR) \
+	  $(REPORT_ENV) SDC_FILE=$(CONSTRAINTS)/$$mode.sdc EXCEPTIONS_DIR=$(EXCEPTIONS_DIR) \
 	    $(PNR) scripts/exceptions.tcl > $(EXCEPTIONS_DIR)/$$mode.log 2>&1 || { tail -20 $(EXCEPTIONS_DIR)/$$mode.log; exit 1; }; \
 	done
 	! $(REPORT_ENV) SDC_FILE=tests/cases/exceptions_clock_groups.sdc EXCEPTIONS_DIR=$(EXCEPTIONS_DIR)/bad \
@@ -45,3 +45,20 @@ signoff-paths:
 	! python3 scripts/signoff_paths.py --timing tests/cases/signoff_paths_empty \
 	  --out $(PATHS_DIR)/bad/paths.rst > $(PATHS_DIR)/bad.log
 	grep -q 'holds no path' $(PATHS_DIR)/bad.log
+
+# Failing setup endpoints by class at the slow corner, one session a mode, for
+# the run records while timing is being closed. REPORT_PARASITICS follows the
+# stage: placement, global_route or extracted.
+CLASSES_DB ?= $(RESULTS_DIR)/2_place.odb
+CLASSES_DIR ?= $(RESULTS_DIR)/classes
+CLASSES_MODES ?= func bist
+.PHONY: endpoint-classes
+endpoint-classes:
+	@test -f $(CLASSES_DB) || { echo "$(CLASSES_DB) missing"; exit 1; }
+	@mkdir -p $(CLASSES_DIR)
+	for mode in $(CLASSES_MODES); do \
+	  INPUT_DB=$(CLASSES_DB) SDC_FILE=$(CONSTRAINTS)/$$mode.sdc CLASSES_OUT=$(CLASSES_DIR)/$$mode.txt \
+	    $(if $(REPORT_PARASITICS),REPORT_PARASITICS=$(REPORT_PARASITICS)) $(if $(CLOCK_TREE_BUILT),CLOCK_TREE_BUILT=1) \
+	    $(PNR) scripts/endpoint_classes.tcl > $(CLASSES_DIR)/$$mode.log 2>&1 || { tail -20 $(CLASSES_DIR)/$$mode.log; exit 1; }; \
+	  cat $(CLASSES_DIR)/$$mode.txt; \
+	done

@@ -115,13 +115,19 @@ proc crosses_domain {inst domain} {
 
 # exempt flops
 set exempt {}
-set handle [open [file join $flow_dir scan_exempt.tsv]]
-foreach line [split [read $handle] "\n"] {
-  if {[string trim $line] ne ""} {
-    lappend exempt [split $line "\t"]
-  }
+set exempt_files [list [file join $flow_dir scan_exempt.tsv]]
+if {[info exists ::env(SCAN_EXEMPT_FILES)]} {
+  set exempt_files $::env(SCAN_EXEMPT_FILES)
 }
-close $handle
+foreach exempt_file $exempt_files {
+  set handle [open $exempt_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend exempt [split $line "\t"]
+    }
+  }
+  close $handle
+}
 
 set sync_patterns {*.meta_q*}
 

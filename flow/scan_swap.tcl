@@ -3,15 +3,21 @@ set block [ord::get_db_block]
 
 # exempt flops
 set exempt_patterns {}
-set exempt_file [file join [file dirname [file normalize [info script]]] scan_exempt.tsv]
-set handle [open $exempt_file]
-foreach line [split [read $handle] "\n"] {
-  if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lappend exempt_patterns [lindex [split $line "\t"] 0]
+# SCAN_EXEMPT_FILES may name more lists than the flow's own, from the project's root.
+set exempt_files [list [file join [file dirname [file normalize [info script]]] scan_exempt.tsv]]
+if {[info exists ::env(SCAN_EXEMPT_FILES)]} {
+  set exempt_files $::env(SCAN_EXEMPT_FILES)
 }
-close $handle
+foreach exempt_file $exempt_files {
+  set handle [open $exempt_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lappend exempt_patterns [lindex [split $line "\t"] 0]
+  }
+  close $handle
+}
 
 # scan enable net
 set scan_en_port [$block findBTerm scan_en]

@@ -216,7 +216,7 @@ if {[llength $group_b] != 5} {
 # Only the controller's and collars' registers and named cells keep their
 # hierarchy in the flat netlist. Their power is taken from the typical
 # Liberty at a toggle rate of bist_activity per core_clk cycle.
-read_sdc constraints/bist.sdc
+read_sdc $::env(IR_SDC)
 set_power_activity -global -activity $bist_activity -duty 0.5 -clock core_clk
 set bist_logic {}
 foreach name [matching [dict keys $cells] {u_mbist.* *_collar.*}] {

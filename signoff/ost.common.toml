@@ -1,18 +1,18 @@
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$constraints/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["$constraints/capture.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/bist.sdc"]
+sdc = ["$constraints/bist.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"

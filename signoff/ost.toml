@@ -2,6 +2,8 @@ include = ["signoff/ost.limits.toml", "signoff/ost.bumps.toml", "signoff/ost.com
 design = "design.json"
 
 [vars]
+# the modes' constraints (signoff/ost.common.toml)
+constraints = "constraints"
 synth = "build/synth"
 layout = "build/pnr"
 

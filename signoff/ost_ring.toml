@@ -2,6 +2,8 @@ include = ["signoff/ost.limits.toml", "signoff/ost.bumps.toml", "signoff/ost.com
 design = "build/ring/src/design.json"
 
 [vars]
+# the modes' constraints (signoff/ost.common.toml)
+constraints = "constraints"
 synth = "build/ring/synth"
 layout = "build/ring/pnr"
 

@@ -2,6 +2,8 @@ include = ["signoff/ost.limits.toml", "signoff/ost.bumps.toml", "signoff/ost.com
 design = "build/eco/src/design.json"
 
 [vars]
+# the modes' constraints (signoff/ost.common.toml)
+constraints = "constraints"
 synth = "build/eco/synth"
 layout = "build/eco/pnr"
 

@@ -2,7 +2,10 @@
 SVF_DIR ?= build/svf
 SVF_NETLIST ?= build/handoff/ost.v
 SVF_FAULT_CASE = tests/cases/svf_fault_exc_key1.args
-SVF_SIM = $(SIM) $(SIM_NETLIST_FLAGS) --top svf_tb -f $(SVF_DIR)/files.f +vectors=$(SVF_DIR)/ost_bist.vec
+# SVF_CLOCK names a module file that sets the replay's core_clk period, and the module
+SVF_CLOCK ?=
+SVF_CLOCK_ARGS = $(if $(SVF_CLOCK),$(firstword $(SVF_CLOCK)) --top $(lastword $(SVF_CLOCK)))
+SVF_SIM = $(SIM) $(SIM_NETLIST_FLAGS) --top svf_tb $(SVF_CLOCK_ARGS) -f $(SVF_DIR)/files.f +vectors=$(SVF_DIR)/ost_bist.vec
 
 # identification code, checked ahead of the BIST tests when set (0x20057001 from release 1.3)
 SVF_IDCODE ?=
@@ -12,7 +15,7 @@ SVF_FAULT_PASSES ?= $(if $(SVF_IDCODE),14,13)
 # A netlist with an older identification code must fail the IDCODE test alone.
 SVF_OLD_NETLIST ?= build/spare/handoff/ost.v
 SVF_OLD_DIR = $(SVF_DIR)/old_idcode
-SVF_OLD_SIM = $(SIM) $(SIM_NETLIST_FLAGS) --top svf_tb -f $(SVF_OLD_DIR)/files.f +vectors=$(SVF_OLD_DIR)/ost_bist.vec
+SVF_OLD_SIM = $(SIM) $(SIM_NETLIST_FLAGS) --top svf_tb $(SVF_CLOCK_ARGS) -f $(SVF_OLD_DIR)/files.f +vectors=$(SVF_OLD_DIR)/ost_bist.vec
 
 define SVF_OLD_CHECK
 @test -f $(SVF_OLD_NETLIST) || { echo "svf: $(SVF_OLD_NETLIST) missing"; exit 1; }

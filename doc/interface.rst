@@ -21,7 +21,7 @@ All link ports are in the ``core_clk`` domain unless stated otherwise. Every inp
      - in
      - 1
      - own
-     - core clock, 850 MHz
+     - core clock, 850 MHz (1 GHz in release 2.0)
    * - ``core_rst_n``
      - in
      - 1

@@ -465,6 +465,77 @@ Groups 72 to 76 lie around the ring node and the register file in the north-east
 
 The select is a ring input, so the ring's budget of 2.5 ns times it like ``ring_in_data`` (see Port budgets) and no exception is needed. The two select pins stand on the east edge on M6 and M4, just north of ``ring_out_data[47]``, because the compare sits 60 um from the east edge and 180 um from the west edge. The change touches 26 nets: the 11 new ones (two port nets, two buffered selects and seven gate outputs) and 15 that exist (the two address bits, the two IDCODE and two ``ID`` ``D`` nets, the IDCODE capture net, the "not register 0" net, and the low tie nets of the seven groups used). No other net may be laid again. The router works only on these nets, with every other net held as it lies, so that the clock nets and their neighbours keep their wires. Only wires and vias on M1 to M7 (``V1`` to ``V6``) change, and cells, fill and taps keep their masters and places.
 
+Release 2.0: the 1 GHz grade
+----------------------------
+
+Release 2.0 is a faster grade of release 1.3: ``core_clk`` at 1.000 ns in place of 1.176 ns in the functional, capture and BIST modes, laid out anew from synthesis in release 1.3's outline and pins, so that it drops into the chip's floorplan where release 1.3 sits. It is not an ECO.
+
+What it keeps, from release 1.3: the function and the cycle behaviour at every port (fill latency 7 cycles, the pass-through's two cycles, the throughput), the register map, the ``ID`` value 0x4F535402 and the IDCODE 0x20057001, the TAP's update stage on the falling edge of ``tck``, the ring node select, the ring at 200 MHz, ``tck`` at 25 MHz, scan shift at 100 MHz, the 16 chains, BIST of all 13 macros, the uncertainty (35 ps setup, 8 ps hold), the corners and OCV, the SLVT limit of 25%, the 3% static drop limit, the outline (248.076 x 154.980 um) and every pin's place, layer and shape. The testbench is release 1.3's, as its two released patches give it, unchanged.
+
+What it changes: the clock and the port budgets (below), BIST at the core rate of 1 GHz, the SRAM power estimates scaled to 1 GHz (2.95 mW per active 256x64, 5.3 mW per 256x128, in the locked limits), and one RTL change. Its constraints are ``constraints/1g``; its settings, ``flow/settings_1g.mk`` on top of release 1.0's; its RTL change, ``grade/ost_1g.patch`` applied to a copy after the patches of releases 1.1 and 1.3; its sign-off configuration, ``signoff/ost_1g.toml``.
+
+Trial. Release 1.3's RTL unchanged, synthesized and placed at 1.000 ns with scan flops, clock gates, OCV, uncertainty and SLVT allowed, in the same outline (run 014):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - failing at placement (before setup repair)
+     - worst (ps)
+     - where
+   * - input port
+     - 27
+     - -37.8
+     - ``rpt_ready`` into the register file's report and error counters (16 levels)
+   * - output port
+     - 0
+     - +87.0
+     - ``cli_ready`` from the client link's skid count
+   * - register to SRAM
+     - 47
+     - -108.8
+     - the record store's ``init_busy`` (about 560 loads) into the record banks' write data
+   * - SRAM to register
+     - 0
+     - +255.7
+     -
+   * - register to register
+     - 222
+     - -87.2
+     - the forwarding buffer's slot compare into the stage-4 records (117 endpoints in the formatter)
+   * - BIST mode
+     - 249
+     - -87.2
+     - the same register paths; no BIST path fails
+
+After the clock tree and its setup repair the trial was at -4.8 ps, its last endpoints the register file's report counters behind ``rpt_ready``; after routing, +18.2 ps with extracted wires, 6.2% SLVT. Run 009's other candidates did not fail: the ``exc_valid`` skid count into ``ready_q`` (+87 ps and more at the output ports) and the forwarding buffer's occupancy count on the record bank address path (+34 ps at route).
+
+RTL change. One change, where the paths called for one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - class served
+     - expected gain
+     - registers
+   * - The register file's four event counters add their amount from registers alone and take their enable last: the formatter gives the reports and errors held in its output register and the transfer (``rpt_valid`` and ``rpt_ready``) apart, and a counter loads its sum only when its enable is high.
+     - input port (``rpt_ready``)
+     - ``rpt_ready`` passes an AND and the counters' load select, in place of the 2-bit count, the 8-bit add and the carry into the upper part: about ten levels, 100 ps at placement
+     - every register kept; the synthesized netlist is proven equal to release 1.3's RTL (``make 1g-equiv``)
+
+Considered and not taken: the record banks' write data could drop ``init_busy``, since the forwarding buffer is empty while the records are initialised, but that holds only from reset on (an invariant, not a combinational identity); the forwarding hit could be compared a stage earlier, and the skid counts registered, but each adds or recodes registers, and the trial met without them.
+
+SLVT and sizing. Repair may use SLVT anywhere, within the limit of 25% of cells; the trial used 6.2%. The clock trees stay in SLVT buffers, as in release 1.0.
+
+Floorplan. Outline, rows and pins are release 1.3's; the pins are copied from its layout. The macros keep release 1.0's places, which follow the data flow (see Macros and pins): the trial met with them, so none moves.
+
+Power grid. Dynamic power scales with the clock, by 1.176 at the same activity, so release 1.0's static drop of 1.93% at 1.25 times peak (run 007) becomes about 2.3%, within the 3%. The grid stays as it is unless the grade's own check shows a rail over 3%, in which case the M8 and M9 straps widen under the same bumps.
+
+Spare cells. Release 1.2's plan (``eco/spare_plan.json``, 71 groups of 14 cells) is placed by release 1.2's stage on the grade's routed layout, with its ties routed the same way.
+
+Clocks and crossings. Every crossing is bounded to one ``core_clk`` period, now 1.000 ns. The SVF's wait for BIST, in ``tck`` cycles, was sized for 850 MHz and so is longer than a run at 1 GHz needs.
+
 Port budgets
 ============
 
@@ -494,6 +565,8 @@ Port delays count from the mean clock arrival at the registers, so the insertion
    * - ``scan_*`` in ``shift``
      - 5 ns
      - 4.965 ns
+
+Release 2.0's budgets keep each port's share of the 1.000 ns period: ``cli_*`` and ``rpt_*`` 451 ps outside and 514 ps inside, ``exc_*`` 502 and 463 ps, ``md_*`` 400 and 565 ps; the ring, TAP and scan budgets do not change.
 
 Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The exchange link has the smallest share inside, because its parser sits farther away, so its flops are placed next to the north pins.
 

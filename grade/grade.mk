@@ -28,10 +28,52 @@ $(G1_DIR)/pins.ready:
 	test -f $(G1_PINS_DEF) || $(MAKE) ring
 	@mkdir -p $(@D) && touch $@
 
-1g-floorplan 1g-place 1g-cts 1g-route 1g-finish: $(G1_SYNTH_DIR)/ost.v $(G1_DIR)/pins.ready
+1g-floorplan 1g-place 1g-cts 1g-route 1g-finish 1g-layout: $(G1_SYNTH_DIR)/ost.v $(G1_DIR)/pins.ready
 	$(MAKE) GRADE=1g $(patsubst 1g-%,%,$@)
 1g: $(G1_SYNTH_DIR)/ost.v $(G1_DIR)/pins.ready
-	$(MAKE) GRADE=1g gds
+	$(MAKE) GRADE=1g spare-layout
+endif
+
+# release 1.2's spare-cell groups, placed on the grade's routed layout by
+# release 1.2's stage, and the GDS of the result
+G1_PNR = $(G1_DIR)/pnr
+G1_SPARE_PNR = $(G1_DIR)/spare
+G1_SPARE_GROUPS = $(G1_SPARE_PNR)/groups.tcl
+ifeq ($(GRADE)$(RESULTS_DIR),1g$(G1_PNR))
+.PHONY: layout spare-layout
+layout: $(G1_PNR)/final.odb
+spare-layout: $(G1_SPARE_PNR)/final.gds
+
+$(G1_SPARE_GROUPS): $(G1_PNR)/final.odb $(SPARE_PLAN) eco/spare_groups.py
+	@mkdir -p $(@D)
+	python3 eco/spare_groups.py --plan $(SPARE_PLAN) --def $(G1_PNR)/final.def --lef $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --blocks $(MACRO_LIB_CELLS) --core "$(CORE_AREA)" --tcl $@
+
+$(G1_SPARE_PNR)/stamps/place.sum: $(G1_SPARE_GROUPS) FORCE
+	$(call stamp,$(STAMPS)/finish.sum $(G1_SPARE_GROUPS) $(FLOW_COMMON) eco/spare.tcl)
+$(G1_SPARE_PNR)/1_spare_place.odb: $(G1_PNR)/final.odb $(G1_SPARE_PNR)/stamps/place.sum
+	@mkdir -p $(G1_SPARE_PNR)/logs
+	INPUT_DB=$< RESULTS_DIR=$(G1_SPARE_PNR) CLOCK_TREE_BUILT=1 SPARE_GROUPS=$(G1_SPARE_GROUPS) \
+	  $(PNR) eco/spare.tcl > $(G1_SPARE_PNR)/logs/1_spare_place.log 2>&1 || (tail -20 $(G1_SPARE_PNR)/logs/1_spare_place.log; exit 1)
+	grep '^spare:' $(G1_SPARE_PNR)/logs/1_spare_place.log
+
+$(G1_SPARE_PNR)/stamps/route.sum: FORCE
+	$(call stamp,$(G1_SPARE_PNR)/stamps/place.sum $(FLOW_COMMON) eco/route.tcl flow/finish.tcl)
+$(G1_SPARE_PNR)/final.odb: $(G1_SPARE_PNR)/1_spare_place.odb $(G1_SPARE_PNR)/stamps/route.sum
+	INPUT_DB=$< RESULTS_DIR=$(G1_SPARE_PNR) CLOCK_TREE_BUILT=1 $(PNR) eco/route.tcl > $(G1_SPARE_PNR)/logs/2_spare_route.log 2>&1 \
+	  || (tail -20 $(G1_SPARE_PNR)/logs/2_spare_route.log; exit 1)
+	INPUT_DB=$(G1_SPARE_PNR)/2_eco_route.odb RESULTS_DIR=$(G1_SPARE_PNR) CLOCK_TREE_BUILT=1 $(PNR) flow/finish.tcl \
+	  > $(G1_SPARE_PNR)/logs/3_finish.log 2>&1 || (tail -20 $(G1_SPARE_PNR)/logs/3_finish.log; exit 1)
+	INPUT_DB=$@ CLOCK_TREE_BUILT=1 REPORT_PARASITICS=extracted $(PNR) flow/report.tcl > $(G1_SPARE_PNR)/logs/3_final_func.rpt 2>&1
+	DEF=$(G1_SPARE_PNR)/final.def PICTURE=$(abspath $(G1_SPARE_PNR))/final.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(G1_SPARE_PNR)/logs/3_picture.log 2>&1
+	cp $(G1_PNR)/power_sources.toml $(G1_SPARE_PNR)/
+
+$(G1_SPARE_PNR)/final.gds: $(G1_SPARE_PNR)/final.odb flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(G1_SPARE_PNR)/final.def -rd out=$@ \
+	  -rd tech=$(KLAYOUT_TECH_FILE) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd gds="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(G1_SPARE_PNR)/logs/4_gds.log 2>&1 \
+	  || (tail -20 $(G1_SPARE_PNR)/logs/4_gds.log; exit 1)
 endif
 
 # The grade's changes keep every register of release 1.3, so its synthesized
@@ -40,3 +82,54 @@ endif
 1g-equiv: ring-src $(G1_SYNTH_DIR)/ost.v
 	$(G1_EQUIV)
 	tail -3 $(G1_EQUIV_DIR)/equiv.log
+
+# hand-off views of release 2.0, by the same recipe as release 1.0's, with the
+# spare list
+G1_HANDOFF = $(G1_DIR)/handoff
+G1_SCAN = SCAN_CHAINS=$(G1_DIR)/scan/chains.json SCAN_OUT=$(G1_DIR)/scan_procedure SCAN_WORK=$(G1_DIR)/scan \
+  SCAN_DESIGN=$(G1_SRC)/design.json SCAN_EXEMPT="flow/scan_exempt.tsv eco/scan_exempt.tsv eco/spare_scan_exempt.tsv"
+G1_SPARE_CHECK = SPARE_DEF=$(G1_SPARE_PNR)/final.def SPARE_CHAINS=$(G1_DIR)/scan/chains.json \
+  SPARE_LIST=$(G1_HANDOFF)/ost_spares.tsv SPARE_CHECK_DIR=$(G1_DIR)/spare_check SPARE_LIST_DIR=$(G1_DIR)/list_check
+G1_VIEWS = GRADE=1g RESULTS_DIR=$(G1_SPARE_PNR) HANDOFF=$(G1_HANDOFF) HANDOFF_VIEWS=$(G1_HANDOFF) \
+  VIEWS_RUN=$(G1_DIR)/views_session HANDOFF_CHECK=$(G1_DIR)/handoff_check SVF_IDCODE=0x20057001 \
+  $(G1_SPARE_CHECK) $(G1_SCAN)
+.PHONY: 1g-views 1g-signoff 1g-checks 1g-ir-check 1g-scan-sim
+1g-views:
+	$(MAKE) 1g
+	$(MAKE) $(G1_DIR)/views.done
+$(G1_DIR)/views.done: $(G1_SPARE_PNR)/final.gds
+	rm -f $(G1_HANDOFF)/ost.v $@
+	$(MAKE) views $(G1_VIEWS) -o $(G1_SPARE_PNR)/final.gds
+	$(MAKE) spare-list $(G1_VIEWS)
+	touch $@
+
+# The whole sign-off of release 2.0, then the project's own checks of its layout.
+G1_SIGNOFF = build/signoff/ost_1g
+G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1_SYNTH_DIR)/ost.v \
+  NETLIST=$(G1_SYNTH_DIR)/ost.v XPROP_DESIGN=$(G1_SRC)/design.json \
+  XPROP_SELECTS="$(foreach value,0 1 2 3,ring_node_select=$(value))" \
+  SCAN_DB=$(G1_SPARE_PNR)/final.odb SCAN_NETLIST=$(G1_DIR)/scan/ost_final.v SCAN_PROCEDURE=$(G1_HANDOFF)/ost_scan.json \
+  IR_DIR=$(G1_DIR)/ir IR_POWER=$(G1_DIR)/ir/instances.tsv IR_LIMITS=signoff/ost_1g.limits.toml \
+  FLOORPLAN_DEF=$(G1_PNR)/2_place.def \
+  CLOCKS_DIR=$(G1_DIR)/reports/clocks CLOCKS_UNBUILT_DB=$(G1_PNR)/2_place.odb CLOCKS_TIED_OFF='$(SPARE_PREFIX)*' \
+  SVF_DIR=$(G1_DIR)/svf SVF_NETLIST=$(G1_HANDOFF)/ost.v SVF_OLD_NETLIST=$(SPARE_HANDOFF)/ost.v \
+  SVF_CLOCK="grade/svf_core_1g.sv svf_core_1g" \
+  SIGNOFF_TIMING=$(G1_SIGNOFF)/timing PATHS_DIR=$(G1_DIR)/reports/signoff_paths
+1g-signoff: 1g-views
+	$(SIGNOFF) run signoff/ost_1g.toml $(SIGNOFF_FLAGS)
+	$(MAKE) 1g-checks
+
+1g-checks:
+	mkdir -p $(G1_DIR)/ir && cp $(G1_SIGNOFF)/power/instances.tsv $(G1_DIR)/ir/
+	$(MAKE) $(G1_OWN) spare-check
+	$(MAKE) $(G1_OWN) scan-check scan-sim xprop xprop-placed
+	$(MAKE) $(G1_OWN) ir-check check-floorplan clock-tree clock-gating
+	$(MAKE) $(G1_OWN) svf views-check
+	$(MAKE) -j4 $(G1_OWN) handoff-timing
+	$(MAKE) $(G1_OWN) signoff-paths
+
+# single own checks of the grade, for sign-off's planted faults
+1g-ir-check:
+	$(MAKE) $(G1_OWN) ir-check
+1g-scan-sim:
+	$(MAKE) $(G1_OWN) scan-sim

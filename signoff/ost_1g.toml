@@ -5,7 +5,7 @@ design = "build/1g/src/design.json"
 # the modes' constraints (signoff/ost.common.toml) at the grade's clock
 constraints = "constraints/1g"
 synth = "build/1g/synth"
-layout = "build/1g/pnr"
+layout = "build/1g/spare"
 
 [files]
 synth = "$synth/ost.v"
@@ -28,3 +28,27 @@ files = ["build/1g/src/tb/ring_chain_tb.sv"]
 start = "build/ring/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 2.0 is laid out anew from synthesis; only the outline and the pins of release 1.3 are kept"
+
+# own checks of the grade, each seen to fail on a planted fault
+[[fault]]
+name = "report_counter_without_transfer"
+build = "sed -i 's/^+  assign count_enable\\[2\\] = report_transfer;$/+  assign count_enable[2] = reports_held[0];/' grade/ost_1g.patch"
+command = "make 1g-equiv"
+says = "1g-equiv: FAIL, the netlist is not proven equal"
+needs = ["build/ring/src/design.json"]
+
+[[fault]]
+name = "single_bump"
+build = "cp tests/cases/bumps_single.toml signoff/ost.bumps.toml"
+command = "make 1g-ir-check"
+says = "ir-check: FAIL static drop over"
+needs = ["build/1g/spare/final.odb", "build/1g/ir/instances.tsv"]
+release = true
+
+[[fault]]
+name = "chain_order_swapped_in_shift"
+build = "python3 tests/faults/swap_chain_flops.py build/1g/scan/chains.json"
+command = "make 1g-scan-sim"
+says = "differs after load"
+needs = ["build/1g/scan/chains.json", "build/1g/spare/final.odb", "build/1g/handoff/ost_scan.json"]
+release = true

@@ -210,12 +210,13 @@ equiv-layout: $(RESULTS_DIR)/2_place.odb
 
 include model/murphi/model.mk
 
-# The function checks of release 1.0 and of the patched copies of releases 1.1
-# and 1.3 run side by side.
+# The function checks of release 1.0 and of the patched copies of releases 1.1,
+# 1.3 and 2.0 run side by side.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-.PHONY: ci-function ci-eco-function ci-ring-function
+.PHONY: ci-function ci-eco-function ci-ring-function ci-1g-function
 ci:
-	$(MAKE) -j3 ci-function ci-eco-function ci-ring-function
+	$(MAKE) -j4 ci-function ci-eco-function ci-ring-function ci-1g-function
+	$(MAKE) 1g-equiv
 	$(MAKE) eco-tap-rtl
 	$(MAKE) ring-bench
 	$(MAKE) spare-check-cases
@@ -223,7 +224,7 @@ ci:
 	$(MAKE) gate check-floorplan scan-check
 	$(MAKE) equiv-layout
 	$(SIGNOFF) run signoff/ost.toml --early $(RESULTS_DIR)/2_place.def --out build/ci/early
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 ci-function:
 	@mkdir -p build/ci
@@ -242,6 +243,12 @@ ci-ring-function: ring-src
 	$(SIGNOFF) run signoff/ost_ring.toml --only $(FUNCTION_CHECKS) --out build/ci/ring_function > build/ci/ring_function.log 2>&1 \
 	  || { cat build/ci/ring_function.log; exit 1; }
 	cat build/ci/ring_function.log
+
+ci-1g-function: 1g-src
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/ost_1g.toml --only $(FUNCTION_CHECKS) --out build/ci/1g_function > build/ci/1g_function.log 2>&1 \
+	  || { cat build/ci/1g_function.log; exit 1; }
+	cat build/ci/1g_function.log
 
 clean-pnr:
 	rm -rf $(RESULTS_DIR)

@@ -62,3 +62,12 @@ endpoint-classes:
 	    $(PNR) scripts/endpoint_classes.tcl > $(CLASSES_DIR)/$$mode.log 2>&1 || { tail -20 $(CLASSES_DIR)/$$mode.log; exit 1; }; \
 	  cat $(CLASSES_DIR)/$$mode.txt; \
 	done
+
+# SLVT share of the final layout's cells, from the final report; a limit of 1%
+# must fail on it, or the check has lost its teeth.
+SLVT_REPORT ?= $(RESULTS_DIR)/logs/6_final_func.rpt
+.PHONY: slvt-check
+slvt-check:
+	awk -v limit=$(SLVT_MAX_SHARE) -f scripts/slvt_check.awk $(SLVT_REPORT)
+	! awk -v limit=1 -f scripts/slvt_check.awk $(SLVT_REPORT) > $(dir $(SLVT_REPORT))slvt_bad.log
+	grep -q '^slvt-check: FAIL .* over 1%' $(dir $(SLVT_REPORT))slvt_bad.log

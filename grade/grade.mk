@@ -4,10 +4,14 @@ G1_DIR = build/1g
 G1_SRC = $(G1_DIR)/src
 G1_SYNTH_DIR = $(G1_DIR)/synth
 G1_SDC = constraints/1g/func.sdc
-G1_PATCHES = $(RING_PATCHES) grade/ost_1g.patch
+# The clock and flow of design.json, then the rtl changes: the counters take
+# the report transfer last (every register kept), and the client link stays
+# open for the second beat of a cancel-replace (one register added).
+G1_PATCHES = $(RING_PATCHES) grade/clock_1g.patch grade/counters.patch grade/link_pairs.patch
+G1_KEEPING_PATCHES = $(RING_PATCHES) grade/clock_1g.patch grade/counters.patch
 G1_PINS_DEF = $(RING_PNR)/final.def
 
-.PHONY: 1g-src 1g-synth 1g-floorplan 1g-place 1g-cts 1g-route 1g-finish 1g
+.PHONY: 1g-src 1g-synth 1g-floorplan 1g-place 1g-cts 1g-route 1g-finish 1g 1g-keeping-src
 
 # patched copy of the rtl and testbench: release 1.3's, then the grade's change
 1g-src:
@@ -76,10 +80,16 @@ $(G1_SPARE_PNR)/final.gds: $(G1_SPARE_PNR)/final.odb flow/gds.py
 	  || (tail -20 $(G1_SPARE_PNR)/logs/4_gds.log; exit 1)
 endif
 
-# The grade's changes keep every register of release 1.3, so its synthesized
-# netlist must be equal to release 1.3's rtl.
+# The changes that keep every register of release 1.3, synthesized on their
+# own, must give a netlist equal to release 1.3's rtl. The client link's added
+# register is left to the testbench.
+G1_KEEPING_SRC = $(G1_DIR)/keeping_src
+G1_KEEPING_SYNTH_DIR = $(G1_DIR)/keeping_synth
 .PHONY: 1g-equiv
-1g-equiv: ring-src $(G1_SYNTH_DIR)/ost.v
+1g-keeping-src:
+	$(call patched_copy,$(G1_KEEPING_SRC),$(G1_KEEPING_PATCHES))
+1g-equiv: ring-src 1g-keeping-src
+	$(G1_KEEPING_SYNTH)
 	$(G1_EQUIV)
 	tail -3 $(G1_EQUIV_DIR)/equiv.log
 
@@ -114,7 +124,8 @@ G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1
   CLOCKS_DIR=$(G1_DIR)/reports/clocks CLOCKS_UNBUILT_DB=$(G1_PNR)/2_place.odb CLOCKS_TIED_OFF='$(SPARE_PREFIX)*' \
   SVF_DIR=$(G1_DIR)/svf SVF_NETLIST=$(G1_HANDOFF)/ost.v SVF_OLD_NETLIST=$(SPARE_HANDOFF)/ost.v \
   SVF_CLOCK="grade/svf_core_1g.sv svf_core_1g" \
-  SIGNOFF_TIMING=$(G1_SIGNOFF)/timing PATHS_DIR=$(G1_DIR)/reports/signoff_paths
+  SIGNOFF_TIMING=$(G1_SIGNOFF)/timing PATHS_DIR=$(G1_DIR)/reports/signoff_paths \
+  SLVT_REPORT=$(G1_SPARE_PNR)/logs/3_final_func.rpt
 1g-signoff: 1g-views
 	$(SIGNOFF) run signoff/ost_1g.toml $(SIGNOFF_FLAGS)
 	$(MAKE) 1g-checks
@@ -123,7 +134,7 @@ G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1
 	mkdir -p $(G1_DIR)/ir && cp $(G1_SIGNOFF)/power/instances.tsv $(G1_DIR)/ir/
 	$(MAKE) $(G1_OWN) spare-check
 	$(MAKE) $(G1_OWN) scan-check scan-sim xprop xprop-placed
-	$(MAKE) $(G1_OWN) ir-check check-floorplan clock-tree clock-gating
+	$(MAKE) $(G1_OWN) ir-check check-floorplan clock-tree clock-gating slvt-check
 	$(MAKE) $(G1_OWN) svf views-check
 	$(MAKE) -j4 $(G1_OWN) handoff-timing
 	$(MAKE) $(G1_OWN) signoff-paths

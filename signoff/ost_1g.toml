@@ -32,7 +32,7 @@ reason = "release 2.0 is laid out anew from synthesis; only the outline and the 
 # own checks of the grade, each seen to fail on a planted fault
 [[fault]]
 name = "report_counter_without_transfer"
-build = "sed -i 's/^+  assign count_enable\\[2\\] = report_transfer;$/+  assign count_enable[2] = reports_held[0];/' grade/ost_1g.patch"
+build = "sed -i 's/^+  assign count_enable\\[2\\] = report_transfer;$/+  assign count_enable[2] = reports_held[0];/' grade/counters.patch"
 command = "make 1g-equiv"
 says = "1g-equiv: FAIL, the netlist is not proven equal"
 needs = ["build/ring/src/design.json"]

@@ -17,7 +17,7 @@ PROCEDURE_STEP = $(if $(filter $(SCAN_OUT)/ost_scan.json,$(SCAN_PROCEDURE)),scan
 
 scan-procedure:
 	test -f $(SCAN_CHAINS) || { echo "$(SCAN_CHAINS) missing"; exit 1; }
-	python3 scripts/scan_procedure.py$(if $(SCAN_DESIGN), --design $(SCAN_DESIGN)) --chains $(SCAN_CHAINS) --exempt $(SCAN_EXEMPT) --liberty $(SCAN_LIBERTY) \
+	python3 scripts/scan_procedure.py$(if $(SCAN_DESIGN), --design $(SCAN_DESIGN)) --constraints $(CONSTRAINTS) --chains $(SCAN_CHAINS) --exempt $(SCAN_EXEMPT) --liberty $(SCAN_LIBERTY) \
 	  --json $(SCAN_OUT)/ost_scan.json --stil $(SCAN_OUT)/ost_scan.stil
 
 scan-netlist:

@@ -144,3 +144,13 @@ G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1
 	$(MAKE) $(G1_OWN) ir-check
 1g-scan-sim:
 	$(MAKE) $(G1_OWN) scan-sim
+
+# the grade's synthesized netlist against its rtl, then its placed netlist with
+# scan against that netlist, by release 1.0's two jobs
+G1_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(G1_SRC)/design.json)
+.PHONY: 1g-equiv-layout
+1g-equiv-layout: 1g-src
+	$(MAKE) GRADE=1g equiv-layout -o $(G1_SYNTH_DIR)/ost.v SYNTH_NETLIST=$(G1_SYNTH_DIR)/ost.v SYNTH_DIR=$(G1_SYNTH_DIR) \
+	  RTL_FILES="$(G1_RTL)" EQUIV_DIR=$(G1_DIR)/equiv_layout LAYOUT_NETLIST=$(G1_PNR)/scan.v
+	tail -1 $(G1_DIR)/equiv_layout/synth/equiv.log | cut -c1-120
+	tail -1 $(G1_DIR)/equiv_layout/layout/equiv.log | cut -c1-120

@@ -17,6 +17,9 @@ SCAN_DATA = "scan data"
 FREE = "free"
 
 
+FOLDER = "constraints"
+
+
 def relative(path):
     path = os.path.abspath(path)
     return os.path.relpath(path, ROOT) if path.startswith(str(ROOT) + os.sep) else path
@@ -45,8 +48,17 @@ def top_ports(design):
 
 # constraints
 
+def sdc_text(path):
+    # files that a mode's constraints source from the project are read in their place
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        sourced = re.match(r"^source\s+(constraints/\S+)\s*$", line)
+        lines.append(sdc_text(ROOT / sourced.group(1)) if sourced else line)
+    return "\n".join(lines)
+
+
 def read_sdc(path):
-    text = Path(path).read_text()
+    text = sdc_text(path)
     clocks = {}
     for line in text.splitlines():
         if not line.startswith("create_clock"):
@@ -224,18 +236,18 @@ def mode_inputs(ports, mode, cases, clocks, held, resets, test_reset):
             continue
         name = port["name"]
         if name in clocks:
-            value, source = "pulsed", f"constraints/{mode}.sdc"
+            value, source = "pulsed", f"{FOLDER}/{mode}.sdc"
         elif name in cases:
             value = cases[name]
-            source = "constraints/scan_idle.sdc" if name == "scan_in" else f"constraints/{mode}.sdc"
+            source = "constraints/scan_idle.sdc" if name == "scan_in" else f"{FOLDER}/{mode}.sdc"
         elif name == "scan_in":
-            value, source = SCAN_DATA, "constraints/shift.sdc"
+            value, source = SCAN_DATA, f"{FOLDER}/shift.sdc"
         elif name == test_reset:
             value, source = 0, "flow/scan_exempt.tsv"
         elif name in resets:
             value, source = (1, "design.json") if mode == "shift" else (FREE, "constraints/resets.sdc")
         elif name in held:
-            value, source = (0, "constraints/shift.sdc") if mode == "shift" else (FREE, "constraints/interfaces.sdc")
+            value, source = (0, f"{FOLDER}/shift.sdc") if mode == "shift" else (FREE, f"{FOLDER}/interfaces.sdc")
         else:
             raise SystemExit(f"scan procedure: input {name} has no value in {mode}")
         inputs.append({"port": name, "width": port["width"], "value": value, "from": source})
@@ -266,11 +278,13 @@ def build(args):
     design = json.loads(Path(args.design).read_text())
     description = json.loads(Path(args.chains).read_text())
     constraints = Path(args.constraints)
+    global FOLDER
+    FOLDER = relative(constraints)
     ports = top_ports(design)
 
     shift_text, shift_clocks, shift_cases = read_sdc(constraints / "shift.sdc")
     _, capture_clocks, capture_cases = read_sdc(constraints / "capture.sdc")
-    idle_text, _, idle_cases = read_sdc(constraints / "scan_idle.sdc")
+    idle_text, _, idle_cases = read_sdc(ROOT / "constraints/scan_idle.sdc")
     capture_cases.update(idle_cases)
 
     # time unit from the clock periods of design.json
@@ -360,8 +374,8 @@ def build(args):
                              "chains_sha256": hashlib.sha256(chains_path.read_bytes()).hexdigest(),
                              "exempt": relative(args.exempt[0]) if len(args.exempt) == 1 else
                              [relative(path) for path in args.exempt],
-                             "constraints": [relative(constraints / name) for name in
-                                             ("shift.sdc", "capture.sdc", "scan_idle.sdc")],
+                             "constraints": [relative(constraints / name) for name in ("shift.sdc", "capture.sdc")]
+                             + ["constraints/scan_idle.sdc"],
                              "liberty": sorted({Path(path).name for path in args.liberty})},
                  "time_unit": "ns"}
     procedure.update(description)

@@ -15,6 +15,6 @@ $(SYNTH_REF) --top ost $(addprefix --lib ,$(SS_LIBS) $(MACRO_LIBS)) -G FWD_DEPTH
 cp $(G1_KEEPING_SYNTH_DIR)/ost.v $(G1_EQUIV_DIR)/input/ost.v
 cp -r $(G1_KEEPING_SYNTH_DIR)/hints $(G1_EQUIV_DIR)/input/
 $(call equiv_job,tools/equiv.yaml.in) > $(G1_EQUIV_DIR)/job.yaml
-cd $$(realpath $(G1_EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1 \
+@cd $$(realpath $(G1_EQUIV_DIR)) && eqcheck --config job.yaml > equiv.log 2>&1 \
   || { tail -3 equiv.log; echo "1g-equiv: FAIL, the netlist is not proven equal to release 1.3's rtl"; exit 1; }
 endef

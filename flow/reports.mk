@@ -59,6 +59,7 @@ endpoint-classes:
 	for mode in $(CLASSES_MODES); do \
 	  INPUT_DB=$(CLASSES_DB) SDC_FILE=$(CONSTRAINTS)/$$mode.sdc CLASSES_OUT=$(CLASSES_DIR)/$$mode.txt \
 	    $(if $(REPORT_PARASITICS),REPORT_PARASITICS=$(REPORT_PARASITICS)) $(if $(CLOCK_TREE_BUILT),CLOCK_TREE_BUILT=1) \
+	    $(if $(CLASSES_FROM),CLASSES_FROM='$(CLASSES_FROM)') $(if $(CLASSES_TO),CLASSES_TO='$(CLASSES_TO)') \
 	    $(PNR) scripts/endpoint_classes.tcl > $(CLASSES_DIR)/$$mode.log 2>&1 || { tail -20 $(CLASSES_DIR)/$$mode.log; exit 1; }; \
 	  cat $(CLASSES_DIR)/$$mode.txt; \
 	done

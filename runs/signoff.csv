@@ -15,6 +15,22 @@ ost,setup_slack_ns,0.048064
 ost,synth_cells,46976
 ost,timed_endpoints,88610
 ost,wire_length_um,631605
+ost_1g,bench_bist_cycles,10310
+ost_1g,bench_events_per_cycle,1.534
+ost_1g,bench_fill_latency_cycles,7
+ost_1g,cell_area_um2,9179.1
+ost_1g,core_area_um2,36724.3
+ost_1g,die_area_um2,38446.8
+ost_1g,excepted_endpoints,15696
+ost_1g,exceptions,38
+ost_1g,hold_slack_ns,0.013058
+ost_1g,max_delays_ns,56
+ost_1g,period_ns,1
+ost_1g,power_mw,107.267
+ost_1g,setup_slack_ns,0.019994
+ost_1g,synth_cells,47826
+ost_1g,timed_endpoints,88246
+ost_1g,wire_length_um,641593
 ost_ring,bench_bist_cycles,10298
 ost_ring,bench_events_per_cycle,1.515
 ost_ring,bench_fill_latency_cycles,7

@@ -70,8 +70,16 @@ set limit 20000
 if {[info exists ::env(CLASSES_PATHS)]} {
   set limit $::env(CLASSES_PATHS)
 }
+# CLASSES_FROM (ports) and CLASSES_TO (pins) narrow the paths, to follow one port's fan-out
+set narrow {}
+if {[info exists ::env(CLASSES_FROM)] && $::env(CLASSES_FROM) ne ""} {
+  lappend narrow -from [get_ports $::env(CLASSES_FROM)]
+}
+if {[info exists ::env(CLASSES_TO)] && $::env(CLASSES_TO) ne ""} {
+  lappend narrow -to [get_pins $::env(CLASSES_TO)]
+}
 set path_ends [find_timing_paths -path_delay max -scenes $scene -endpoint_path_count 1 \
-  -group_path_count $limit -sort_by_slack]
+  -group_path_count $limit -sort_by_slack {*}$narrow]
 set seen 0
 foreach path_end $path_ends {
   set points [$path_end points]

@@ -61,6 +61,8 @@ Every clock has 35 ps of setup and 8 ps of hold uncertainty in every mode.
 
 The ring's inputs are named by one query on the ``ring_`` prefix that leaves out ``ring_clk`` and ``ring_rst_n``, in ``interfaces.sdc`` and in the functional inputs of ``shift.sdc``. Release 1.3's ``ring_node_select`` is therefore timed as a ring input with the ring's budget, and held with the other functional inputs in shift, while releases 1.0 to 1.2 get the same constraints as with the ports listed by name.
 
+Release 2.0's constraints stand in ``constraints/1g``. Its ``func.sdc``, ``capture.sdc`` and ``bist.sdc`` are release 1.3's with ``core_clk`` at 1,000 ps, and its ``interfaces.sdc`` gives each core port the share of the period that it has at 850 MHz (451 ps for ``cli_*`` and ``rpt_*``, 502 ps for ``exc_*``, 400 ps for ``md_*``). Its ``shift.sdc`` sources release 1.3's, and the other files (derates, ports, resets, crossings, collars, scan idle) are shared. The crossings and resets read the period, so each is bounded to 1,000 ps. The flow and the own checks read every mode from the folder of the functional mode's file.
+
 Exceptions
 ==========
 

@@ -138,3 +138,93 @@ The plan's change for release 1.3 (*Jewelwing-OST plan*, Ring node select) was r
      - minor
      - The integration notes give the ring ports' inside delays measured on release 1.3.
      - the ring ports timed on release 1.3's hand-off views: 911 ps inside at the input, 246 ps at the output
+
+Release 2.0
+===========
+
+The plan of the 1 GHz grade (*Jewelwing-OST plan*, Release 2.0: the 1 GHz grade) was reviewed after the trial of run 014 and before the layout of release 2.0, by a reviewer who had no part in it and who received the requirements, the plan, the interface document, the grade's RTL and its constraints. The cases worked were a skid and output entry under back-pressure and at reset, the counters with the grade's change, the occupancy counts with a load and a drain in one cycle and at full, the four-way compare out of SRAM at the slow corner, BIST at 1 GHz against the grouped peak, hold at FF with SLVT cells, the ring and TAP crossings, the SVF's wait, and the grade's constraints against the budgets. G14 and G15 were found afterwards by the locked testbench at 1.000 ns and by a sweep of its seeds. The results in the last column come from run 015.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, result
+   * - G1
+     - A skid entry under back-pressure and at reset: none found. The grade leaves ``count``, ``ready_q``, ``out_valid`` and ``out_data`` as they are, and ``cli_ready`` rises 259 cycles after the reset's release.
+     - none
+     -
+     - the bench's ``resets`` and ``backpressure`` tests at 1.000 ns: pass
+   * - G2
+     - The counters with the grade's change, with a count and a clear together, 254 and 255 plus 2, a transfer while ``rpt_valid`` is low and the clock gate forced open by ``scan_en``: none found (400,000 random cycles against a reference, 1,689 carries, 134 clears).
+     - none
+     -
+     - ``make 1g-equiv``: the counter change proven equal to release 1.3's RTL
+   * - G3
+     - The forwarding buffer's ``used`` and the formatter's ``count`` and ``reserved`` with a load and a drain together and at full: none found; the grade changes none of them.
+     - none
+     -
+     - the bench's ``workload`` and ``races`` tests at 1.000 ns: pass
+   * - G4
+     - The SRAM-to-register budget holds (685 ps after the SRAM's derated 240 ps), but the 10% derate is small beside the cells' slow-to-typical ratio of 1.5, and the macros' own setup and hold checks take no derate.
+     - minor
+     - The figures that rest on the fakeram views stay marked as estimates. A run with the SRAM at 1.5 times typical is not made.
+     - sign-off ``slack`` with the derate: pass, +20.0 ps at SS, and SRAM to register +32.0 ps by the flow; not run with 1.5 times
+   * - G5
+     - BIST group B draws 24.15 mW at 1 GHz, not under half of the macros' peak, and scaling release 1.0's drop by the clock leaves out the new netlist.
+     - moderate
+     - The grade's own drop check runs at 1.25 times the grade's measured peak and in BIST for groups A and B at 1 GHz.
+     - ``make 1g-checks`` (``ir-check``): pass, 2.00% VDD and 2.24% VSS at 1.25 times peak, 1.60% and 1.81% in group A, 1.51% and 1.49% in group B
+   * - G6
+     - Hold at FF into the SRAM inputs: a flop into a fakeram input misses the 50 ps hold by 10 to 24 ps, and each repair buffer costs setup on nets that carry the worst setup class. The trial gave hold figures for the functional mode only.
+     - serious
+     - Hold is repaired in every mode at both corners with 23 ps of uncertainty at the SRAM clock pins (``SRAM_HOLD_UNCERTAINTY``), and sign-off judges hold at SS and FF in every mode.
+     - sign-off ``slack`` on release 2.0: pass, hold +35.0 ps at SS and +13.1 ps at FF in every mode, setup +20.0 ps at SS
+   * - G7
+     - Crossings bounded to one period of 1.000 ns: no timing failure, but the synchronizers' resolution time falls from about 1,035 to 859 ps and the plan gave no MTBF.
+     - minor
+     - The integration notes give the resolution time at both clocks; no MTBF is claimed, since the kit gives no flop time constant.
+     - sign-off ``crossings``: pass, 16 of 16
+   * - G8
+     - The SVF's BIST wait, sized for 850 MHz, is long enough at 1 GHz and at any faster clock, and too short below 849 MHz.
+     - minor
+     - The integration notes state that the SVF holds at 850 MHz and above.
+     - the SVF replayed on release 2.0's routed netlist at 1.000 ns: pass, 16 of 16, and the stuck bit fails macro 5 and group A alone
+   * - G9
+     - The grade's constraints against the budgets: none found.
+     - none
+     -
+     - sign-off ``sdc`` and ``constrained``: pass, 40 of 40 and 33 of 33
+   * - G10
+     - The testbench's clock is 1.176 ns, so a netlist run and the workload's activity for power would be at 850 MHz.
+     - moderate
+     - Sign-off runs the locked bench at the period of the grade's ``design.json`` (``+period_ns=1``), and the SVF replay sets the core period to 1.000 ns by a module of its own.
+     - sign-off ``bench`` at 1.000 ns: pass, and it found G14
+   * - G11
+     - Release 1.2's spare stage places its groups after routing, in tiles that a new placement may fill differently.
+     - minor
+     - The groups take their tiles from the grade's own routed layout, and the spare check holds every group complete and tied.
+     - ``make 1g-checks`` (``spare-check``): pass, 71 complete groups, largest distance 23.95 um
+   * - G12
+     - The chains are new while the IDCODE and ``ID`` stay those of release 1.3, so a tester that chose patterns by IDCODE would apply release 1.3's patterns to release 2.0.
+     - moderate
+     - The identification values are those of release 1.3 by the chip team's request. The integration notes say that release 2.0 has its own chain description and scan procedure and that patterns go by release, not by IDCODE.
+     - the scan shift simulation with release 2.0's own procedure: pass, 100,684 bits, no error
+   * - G13
+     - The port budget section said that every link input is captured by a flop, which ``rpt_ready`` is not; it reaches the formatter's queue and, through the transfer, the counters.
+     - minor
+     - The plan says so, and run 015 gives ``rpt_ready``'s slack into the formatter and the counters.
+     - sign-off: ``rpt_ready`` into the formatter's output register +30.5 ps (11 levels); the flow: into the counters +78.9 ps (7 levels)
+   * - G14
+     - A BIST run that starts between the two beats of a cancel-replace forgets the orders between them, and the second beat meets its stale first beat after the run: a new order the model does not have. Found by the locked bench's ``bist_fault`` test at 1.000 ns on release 1.3's RTL; it also fails five of the bench's 30 seeds at 1.176 ns, so releases 1.0 to 1.3 carry it.
+     - serious
+     - The client link holds off a BIST hold until a due second beat has come in (``grade/link_pairs.patch``).
+     - the bench at 1.000 and 1.176 ns and 30 seeds each: no failure of this kind on release 2.0
+   * - G15
+     - With other seeds of the bench, release 2.0 fails five of 720 runs, all of two kinds that release 1.3 shows too: a stale answer of sequence 0 in the cycles after its slot is reserved again is reported as a state error (a known limit), and the bench's own reset test stops when its order happens to get sequence 0.
+     - minor
+     - None in the RTL; both are listed in the README. Sign-off runs the bench's own seed.
+     - the seed sweep of run 015: release 2.0 fails 5 of 720 runs, three on the bench's own reset check and two as the known limit

@@ -2,7 +2,7 @@
 Jewelwing-OST integration
 =========================
 
-``ost`` is delivered as a hardened block for the chip's top level. Its ports and their behaviour are specified in the document *Jewelwing-OST interface*, and the inside of the block in *Jewelwing-OST plan*. ``make views`` builds every view into ``build/handoff/`` from the final database, and ``make signoff`` reads each of them back after the sign-off run. Figures in this document come from run 009, whose layout run 010 rebuilt from a clean checkout for release 1.0, unless a figure names another run.
+``ost`` is delivered as a hardened block for the chip's top level. Its ports and their behaviour are specified in the document *Jewelwing-OST interface*, and the inside of the block in *Jewelwing-OST plan*. ``make views`` builds every view into ``build/handoff/`` from the final database, and ``make signoff`` reads each of them back after the sign-off run. Figures in this document come from run 009, whose layout run 010 rebuilt from a clean checkout for release 1.0, unless a figure names another run; release 2.0's come from run 015.
 
 Views
 =====
@@ -271,6 +271,52 @@ The LEF abstract gains two pins on the east edge, north of ``ring_out_data[47]``
 
 In scan shift and capture each instance's select stays at its tie value. The chip's patterns must hold each instance's select at that value, and the select's port buffer and the input of its address gate cannot be tested for a fault stuck at the tie value (six faults an instance). Release 1.3's ``ost_bist.svf`` holds 16 tests: ahead of the 15 BIST tests, the test ``idcode`` resets the TAP and shifts IDCODE out against 0x20057001, so the tester sees a part of another revision fail at once. The spare list ``ost_spares.tsv`` of release 1.3 has a last column ``use``, which gives the function of each of the nine spares that the change took and ``free`` for the rest, and lists the new nets of the spares in use.
 
+
+Release 2.0
+===========
+
+Release 2.0 is the 1 GHz grade of release 1.3: ``core_clk`` at 1.000 ns in place of 1.176 ns, laid out anew from synthesis in release 1.3's outline and pins. It drops into the chip's floorplan where release 1.3 sits. Its function, registers and cycle behaviour at the ports are release 1.3's, and so are its identification values (``ID`` 0x4F535402, IDCODE 0x20057001), by the chip team's request. Its views stand in ``build/1g/handoff/`` with the same file names, written by ``make 1g-views`` by the same recipe as release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - release 2.0
+   * - ``core_clk`` in func, capture and bist
+     - 1.176 ns
+     - 1.000 ns
+   * - outside delay of ``cli_*`` and ``rpt_*``
+     - 530 ps
+     - 451 ps
+   * - outside delay of ``exc_*``
+     - 590 ps
+     - 502 ps
+   * - outside delay of ``md_*``
+     - 470 ps
+     - 400 ps
+   * - ring, TAP and scan budgets, shift clock
+     - 2.5 ns, half a period, 100 MHz
+     - the same
+   * - outline, pins (LEF and ``ost_pins.csv``)
+     - 248.076 x 154.980 um, 1,049 pins
+     - the same, every pin at the same place, layer and shape
+   * - layout
+     - release 1.2's cells with a metal-only change
+     - new from synthesis; 62,893 cells and macros in ``ost.v``, 994 of them spares and ties
+   * - timing views, SPEF, constraints
+     - at 1.176 ns
+     - at 1.000 ns, from release 2.0's own layout
+   * - scan chains and procedure
+     - release 1.1's chains
+     - new chains in placement order (``ost_scan.json``, ``ost_scan.stil``)
+   * - spare list
+     - nine spares in use
+     - every spare free, at new places
+
+The LEF's 1,049 pins are release 1.3's byte for byte but for their order in the file, and the pin order file is the same. The chip's scan patterns must be made for release 2.0's own chain description and chosen by release, not by IDCODE, since both grades answer 0x20057001. The SVF's BIST wait was sized for 850 MHz, so the same ``ost_bist.svf`` serves both grades at 850 MHz and above; below 849 MHz the done bits would not yet be set when it reads them.
+
+Every crossing is bounded to one ``core_clk`` period, so a synchronizer's first stage has about 860 ps to resolve at 1 GHz in place of about 1,035 ps at 850 MHz. The kit gives no time constant for its flops, so no MTBF is stated.
 
 Scan
 ====

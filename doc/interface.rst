@@ -657,7 +657,7 @@ The 13 macros are numbered as below. Group A runs first, then group B, each macr
      - record banks 0 to 3 (256 x 128)
      - B
 
-A run starts when the start bit is written from 0 to 1. The core then stops accepting events, lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). The run takes 10,240 cycles for both groups, plus the drain and about 30 cycles of overhead; a group with no selected macro is skipped. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. Done and fail bits stay until the start bit is written to 0, which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. The mask must not change while the start bit is 1.
+A run starts when the start bit is written from 0 to 1. The core then stops accepting events (in release 2.0, after the second beat of a cancel-replace whose first beat it has taken), lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). The run takes 10,240 cycles for both groups, plus the drain and about 30 cycles of overhead; a group with no selected macro is skipped. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. Done and fail bits stay until the start bit is written to 0, which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. The mask must not change while the start bit is 1.
 
 Scan
 ====

@@ -472,7 +472,7 @@ Release 2.0 is a faster grade of release 1.3: ``core_clk`` at 1.000 ns in place 
 
 What it keeps, from release 1.3: the function and the cycle behaviour at every port (fill latency 7 cycles, the pass-through's two cycles, the throughput), the register map, the ``ID`` value 0x4F535402 and the IDCODE 0x20057001, the TAP's update stage on the falling edge of ``tck``, the ring node select, the ring at 200 MHz, ``tck`` at 25 MHz, scan shift at 100 MHz, the 16 chains, BIST of all 13 macros, the uncertainty (35 ps setup, 8 ps hold), the corners and OCV, the SLVT limit of 25%, the 3% static drop limit, the outline (248.076 x 154.980 um) and every pin's place, layer and shape. The testbench is release 1.3's, as its two released patches give it, unchanged.
 
-What it changes: the clock and the port budgets (below), BIST at the core rate of 1 GHz, the SRAM power estimates scaled to 1 GHz (2.95 mW per active 256x64, 5.3 mW per 256x128, in the locked limits), and one RTL change. Its constraints are ``constraints/1g``; its settings, ``flow/settings_1g.mk`` on top of release 1.0's; its RTL change, ``grade/ost_1g.patch`` applied to a copy after the patches of releases 1.1 and 1.3; its sign-off configuration, ``signoff/ost_1g.toml``.
+What it changes: the clock and the port budgets (below), BIST at the core rate of 1 GHz, the SRAM power estimates scaled to 1 GHz (2.95 mW per active 256x64, 5.3 mW per 256x128, in the locked limits), and two RTL changes. Its constraints are ``constraints/1g``; its settings, ``flow/settings_1g.mk`` on top of release 1.0's; its RTL changes, ``grade/counters.patch`` and ``grade/link_pairs.patch``, applied to a copy after the patches of releases 1.1 and 1.3 and ``grade/clock_1g.patch`` (the clock of ``design.json``); its sign-off configuration, ``signoff/ost_1g.toml``.
 
 Trial. Release 1.3's RTL unchanged, synthesized and placed at 1.000 ns with scan flops, clock gates, OCV, uncertainty and SLVT allowed, in the same outline (run 014):
 
@@ -510,7 +510,7 @@ Trial. Release 1.3's RTL unchanged, synthesized and placed at 1.000 ns with scan
 
 After the clock tree and its setup repair the trial was at -4.8 ps, its last endpoints the register file's report counters behind ``rpt_ready``; after routing, +18.2 ps with extracted wires, 6.2% SLVT. Run 009's other candidates did not fail: the ``exc_valid`` skid count into ``ready_q`` (+87 ps and more at the output ports) and the forwarding buffer's occupancy count on the record bank address path (+34 ps at route).
 
-RTL change. One change, where the paths called for one:
+RTL changes. One change where the paths called for it, and one for a fault that the testbench found at the new clock:
 
 .. list-table::
    :header-rows: 1
@@ -523,6 +523,10 @@ RTL change. One change, where the paths called for one:
      - input port (``rpt_ready``)
      - ``rpt_ready`` passes an AND and the counters' load select, in place of the 2-bit count, the 8-bit add and the carry into the upper part: about ten levels, 100 ps at placement
      - every register kept; the synthesized netlist is proven equal to release 1.3's RTL (``make 1g-equiv``)
+   * - The client link holds off a BIST hold until the second beat of a cancel-replace whose first beat it has taken has come in.
+     - function (design review G14): a run that began between the two beats forgot the orders, and the second beat then met a stale first beat
+     - none on timing: one flop and two gates at the client link's ready
+     - one register added (the second beat due); the locked testbench and the reference model stand for it
 
 Considered and not taken: the record banks' write data could drop ``init_busy``, since the forwarding buffer is empty while the records are initialised, but that holds only from reset on (an invariant, not a combinational identity); the forwarding hit could be compared a stage earlier, and the skid counts registered, but each adds or recodes registers, and the trial met without them.
 
@@ -539,7 +543,7 @@ Clocks and crossings. Every crossing is bounded to one ``core_clk`` period, now 
 Port budgets
 ============
 
-Port delays count from the mean clock arrival at the registers, so the insertion delay of the tree drops out. Every link input is captured by a flop and every link output leaves a flop, so each budget covers a single port buffer, the wire and the flop.
+Port delays count from the mean clock arrival at the registers, so the insertion delay of the tree drops out. Every link input but ``rpt_ready`` is captured by a flop and every link output leaves a flop, so each budget covers a single port buffer, the wire and the flop. ``rpt_ready`` reaches the formatter's queue and output register and, through the transfer, the register file's counters, so its budget also covers that logic.
 
 .. list-table::
    :header-rows: 1

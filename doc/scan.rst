@@ -298,6 +298,11 @@ Release 1.3
 
 Release 1.3 keeps release 1.2's chains. Its procedure is written from the patched copy's ports (``--design``), so ``ring_node_select`` joins the functional inputs that the tester holds at 0 in shift, and it is free in capture like the other functional inputs. On the chip each instance's select is tied, so the chip's patterns must hold every instance's select at its own tie value in shift and capture. The select's port buffer and the select input of its address gate are then fixed at that value, and a fault stuck at it (six an instance) cannot be tested. No pattern generator was run on this block, so the coverage of the address compare has not been measured.
 
+Release 2.0
+===========
+
+Release 2.0 is laid out anew, so its chains are new: the flow swaps and stitches its flops as in release 1.0, in placement order, with release 1.1's falling-edge TAP mask held off the chains as before (``SCAN_EXEMPT_FILES``). It has 16 chains of 627 to 628 flops, two lockups (chain 6 from ``core_clk`` to ``tck``, chain 15 from ``core_clk`` to ``ring_clk``) and 26 flops off the chains, and release 1.2's spare scan flops, placed by the spare stage after routing, stay off the chains. Its procedure is written from the grade's constraints (``--constraints constraints/1g``), whose shift mode is release 1.3's, and its pins and capture clocks are those of release 1.3 with ``core_clk`` at 1.000 ns in capture. Patterns of release 1.3 do not apply to it, although it answers with the same IDCODE.
+
 Checks
 ======
 

@@ -151,7 +151,29 @@ over the core without fill.
      - 21,204 (58%)
      - ``ost_ring``: whole run passes every check but the planted fault's, then faults alone pass (+49.4 / +12.2 ps); release run SIGNOFF PASS, the fault caught
 
+   * - `014 <014-1g-trial.rst>`_
+     - cdef5d1 with release 1.3's RTL unchanged
+     - the 1 GHz trial: release 1.3's RTL at 1.000 ns to detailed routing
+     - +18.2
+     - 0
+     - +33.3 / +10.6
+     - 0
+     - 0
+     - 21,216 (58%)
+     - not run
+   * - `015 <015-release-2.0.rst>`_
+     - 4801074, sign-off at ee689d2
+     - release 2.0, the 1 GHz grade: a new layout from synthesis in release 1.3's outline and pins, with spare cells, to GDS, and from a clean checkout
+     - +20.3
+     - 0
+     - +31.8 / +11.1
+     - 0
+     - 0
+     - 21,305 (58%)
+     - ``ost_1g``: whole run passes every check but the planted fault's, then faults alone pass (+20.0 / +13.1 ps); release run in the clean checkout to follow
+
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.
 Run 012's figure comes from the incremental global route of its 142 tie nets, run 013's from the
-global route of its 26 nets with every other net held, and run 011 reported none.
+global route of its 26 nets with every other net held, and run 011 reported none. Run 015's global
+route had 62 edges over the reserve and none over the capacity.

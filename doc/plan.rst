@@ -292,7 +292,7 @@ The controller runs March C- (10 operations a word) with a solid and a checkerbo
    * - functional peak: all 13 macros active
      - 40.5 mW
 
-Each BIST group stays under half of the functional peak's SRAM power, and the logic in BIST is a fraction of the functional logic, so BIST never sets the grid's peak.
+Each BIST group draws about half of the macros' power when all are active (group B 20.5 of 40.5 mW at 850 MHz, 1.2% over half), and the logic in BIST is a fraction of the functional logic, so BIST does not set the grid's peak. The static drop in BIST is still checked as a case of its own for each group (design review G5).
 
 Starting BIST raises ``hold``: the links close, events in flight finish and their reports leave. The run starts once the pipelines, the forwarding buffer, the back-pointer queue and the formatter are empty. At the end every index valid bit is cleared and the records are initialised, because the test overwrote the keys.
 
@@ -534,7 +534,7 @@ SLVT and sizing. Repair may use SLVT anywhere, within the limit of 25% of cells;
 
 Floorplan. Outline, rows and pins are release 1.3's; the pins are copied from its layout. The macros keep release 1.0's places, which follow the data flow (see Macros and pins): the trial met with them, so none moves.
 
-Power grid. Dynamic power scales with the clock, by 1.176 at the same activity, so release 1.0's static drop of 1.93% at 1.25 times peak (run 007) becomes about 2.3%, within the 3%. The grid stays as it is unless the grade's own check shows a rail over 3%, in which case the M8 and M9 straps widen under the same bumps.
+Power grid. Dynamic power scales with the clock, by 1.176 at the same activity, so release 1.0's static drop of 1.93% at 1.25 times peak (run 007) becomes about 2.3%, within the 3%. The grid stays as it is unless the grade's own check shows a rail over 3%, in which case the M8 and M9 straps widen under the same bumps. Run 015 measured 2.00% on VDD and 2.24% on VSS at 1.25 times the 1 GHz peak and at most 1.81% in BIST, so the grid was kept.
 
 Spare cells. Release 1.2's plan (``eco/spare_plan.json``, 71 groups of 14 cells) is placed by release 1.2's stage on the grade's routed layout, with its ties routed the same way.
 

@@ -142,8 +142,11 @@ G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1
 # single own checks of the grade, for sign-off's planted faults
 1g-ir-check:
 	$(MAKE) $(G1_OWN) ir-check
+# The shift simulation of the planted chain fault writes the procedure again
+# from the chain description, as release 1.0's does; 1g-checks simulates the
+# hand-off's copy.
 1g-scan-sim:
-	$(MAKE) $(G1_OWN) scan-sim
+	$(MAKE) $(G1_OWN) SCAN_PROCEDURE=$(G1_DIR)/scan_procedure/ost_scan.json scan-sim
 
 # the grade's synthesized netlist against its rtl, then its placed netlist with
 # scan against that netlist, by release 1.0's two jobs

@@ -93,7 +93,9 @@ ring-signoff: ring-views
 	$(SIGNOFF) run signoff/ost_ring.toml $(SIGNOFF_FLAGS)
 	$(MAKE) ring-checks
 
-ring-checks:
+# The SVF replay also runs release 1.2's hand-off netlist, which must fail the
+# IDCODE test alone.
+ring-checks: spare-views
 	mkdir -p $(RING_DIR)/ir && cp $(RING_SIGNOFF)/power/instances.tsv $(RING_DIR)/ir/
 	$(MAKE) $(RING_OWN) spare-check
 	$(MAKE) $(RING_OWN) scan-check scan-sim xprop xprop-placed

@@ -130,7 +130,9 @@ G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1
 	$(SIGNOFF) run signoff/ost_1g.toml $(SIGNOFF_FLAGS)
 	$(MAKE) 1g-checks
 
-1g-checks:
+# The SVF replay also runs release 1.2's hand-off netlist, which must fail the
+# IDCODE test alone.
+1g-checks: spare-views
 	mkdir -p $(G1_DIR)/ir && cp $(G1_SIGNOFF)/power/instances.tsv $(G1_DIR)/ir/
 	$(MAKE) $(G1_OWN) spare-check
 	$(MAKE) $(G1_OWN) scan-check scan-sim xprop xprop-placed

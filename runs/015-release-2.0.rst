@@ -2,7 +2,7 @@
 015: release 2.0, the 1 GHz grade
 =======================================
 
-Release 2.0 is release 1.3 at 1 GHz: ``core_clk`` at 1.000 ns, laid out anew from synthesis in release 1.3's outline and pins, with release 1.2's spare-cell groups placed on the routed layout by release 1.2's stage (*Jewelwing-OST plan*, Release 2.0). ``make 1g`` built it from the working tree at 4801074 (the RTL and flow of the release), and the clean checkout of the release rebuilt the same DEF, GDS and hand-off views byte for byte. The trial with release 1.3's RTL unchanged is run 014.
+Release 2.0 is release 1.3 at 1 GHz: ``core_clk`` at 1.000 ns, laid out anew from synthesis in release 1.3's outline and pins, with release 1.2's spare-cell groups placed on the routed layout by release 1.2's stage (*Jewelwing-OST plan*, Release 2.0). ``make 1g`` built it from the working tree at 4801074 (the RTL and flow of the release), and a clean checkout at 9198d88 rebuilt the same DEF, GDS and hand-off views byte for byte. The release run was made in a clean checkout rebuilt on a replaced machine (below). The trial with release 1.3's RTL unchanged is run 014.
 
 RTL changes
 ===========
@@ -113,7 +113,7 @@ Setup endpoints by class on the routed layout (``make endpoint-classes``, the fl
 Sign-off
 ========
 
-``make 1g-signoff SIGNOFF_FLAGS=--record`` in the working tree at ee689d2 (2,783 s): 29 checks passed and ``faults`` failed, because make echoed the command that holds the equivalence check's FAIL line, so sign-off found that line in the clean run too. The command was made silent (ce50cbc), and ``faults`` alone then passed 1 of 1 (648 s; the planted fault ends with the equivalence check's verdict INCONCLUSIVE at its 600 s budget, which the check counts as a failure). The release run in the clean checkout is recorded below.
+``make 1g-signoff SIGNOFF_FLAGS=--record`` in the working tree at ee689d2 (2,783 s): 29 checks passed and ``faults`` failed, because make echoed the command that holds the equivalence check's FAIL line, so sign-off found that line in the clean run too. The command was made silent (ce50cbc), and ``faults`` alone then passed 1 of 1 (648 s; the planted fault ends with the equivalence check's verdict INCONCLUSIVE at its 600 s budget, which the check counts as a failure). The runs in clean checkouts follow the excerpt.
 
 ::
 
@@ -122,6 +122,35 @@ Sign-off
     PASS  ir           2 of 2 items passed, 1419 s
     figures: bench_events_per_cycle=1.534 bench_fill_latency_cycles=7 bench_bist_cycles=10310 synth_cells=47826 ... power_mw=107.27 period_ns=1 setup_slack_ns=0.019994 hold_slack_ns=0.013058
     SIGNOFF FAIL ost_1g (not signed off): 29 passed; failed: faults; not applicable: antenna, rebuilt, levels, record
+
+Clean checkouts and the release run
+-----------------------------------
+
+The first clean checkout was cloned beside the lock at 9198d88, with an empty build folder. ``make``, ``make eco``, ``make spare`` and ``make ring`` rebuilt releases 1.0 to 1.3 as released (the same GDS apart from its dates, the same hand-off netlist, LEF, Liberty and SPEF apart from its date, pin order, scan procedure, SVF and spare list; the hand-off constraints of 1.0 to 1.2 name the ring inputs by the filter of run 013), and ``make 1g-views`` rebuilt release 2.0's DEF, GDS and hand-off views byte for byte as in the working tree. ``make 1g-signoff`` there: SIGNOFF PASS ost_1g, 31 passed, faults 1 of 1, record 18 of 18, and every own check passed (4,922 s). The release run started there was cut off when the machine stopped.
+
+The machine was then replaced, with the same versions of every tool. A second clean checkout was built from an empty build folder at fc08b54: ``make`` 18 minutes, ``make eco`` 2, ``make spare`` 1, ``make ring`` 1 and ``make 1g-views`` 14 (8 threads). The earlier builds were lost with the machine, so this one was compared with them through its figures alone: the grade's ECO stage printed ``eco: routed setup 20.4, hold 11.1`` as before, and every figure of sign-off's record equals ``runs/signoff.csv`` to the digits printed (setup 0.019994 ns, hold 0.013058 ns, 47,826 synthesized cells, 107.27 mW). Sign-off's power check was run alone first (``--only power``, 688 s), so that the planted drop fault finds the per-instance power that it needs.
+
+``signoff run signoff/ost_1g.toml --release`` at fc08b54 (3,381 s) failed on one planted fault::
+
+    FAIL  faults       2 of 3 items passed, 653 s
+            fail chain_order_swapped_in_shift: the command exited with 0 and did not print 'differs after load'
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL ost_1g (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+The fault swaps two flops in the grade's chain description, but ``make 1g-scan-sim`` simulated the hand-off's scan procedure, which nothing wrote again, so the shift passed. Release 1.0's fault reaches its shift simulation because ``make scan-sim`` writes the procedure from the chain description first. The grade's target now does the same (1be8de1): on the clean layout the procedure that it writes equals the hand-off's byte for byte and the shift passes, and with the swap it fails at chain 5, positions 100 and 101 (``differs after load``, 4 errors in 100,684 bits). The whole sign-off runs no fault marked for release, so neither this fault nor the drop fault had run before.
+
+``signoff run signoff/ost_1g.toml --release`` at 1be8de1, in the same checkout on the same layout (3,821 s), is the release run of release 2.0::
+
+    PASS  frozen       4 of 4 items passed, 372 s
+    PASS  slack        84 of 84 items passed, 1140 s
+    PASS  ir           2 of 2 items passed, 1352 s
+    PASS  faults       3 of 3 items passed, 666 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ost_1g: 31 passed; not applicable: antenna, rebuilt, levels
+
+Each planted fault was caught by its own check: the counter that counts without the transfer by the equivalence check (``1g-equiv: FAIL, the netlist is not proven equal``), the single bump by the static drop (``ir-check: FAIL static drop over``) and the swapped pair by the shift simulation (``differs after load``). The frozen check found 0 changes in ports, pins, pin order and outline against release 1.3's ``final.def``; its other figures (10,281 cells added, 9,349 removed, 35,812 resized, 52,589 moved, 68,379 nets rerouted) are those of a new layout and have no bound.
+
+``make 1g-checks`` then ran every own check on that layout in the same checkout (816 s, at 0859887, whose only change makes the target build release 1.2's hand-off views first: at 1be8de1 it had stopped at the SVF replay with ``svf: build/spare/handoff/ost.v missing``). All passed with the figures of the working tree: spare check 71 groups and 23.95 um, 16 chains of 627 to 628 flops with 2 lockups, scan shift 100,684 bits with no error, the four-state check, static drop 2.00% VDD and 2.24% VSS at 1.25 times peak and 1.60 / 1.81% and 1.51 / 1.49% in BIST groups A and B, floorplan, clock tree and gating (61.9%), SLVT share, the SVF replay 16 of 16 (with the stuck bit, macro 5 and group A fail; release 1.2's netlist fails the IDCODE test alone), views read back, and hand-off timing within 1.89 ps of sign-off's in every mode and corner.
 
 Worst slack per mode and corner, sign-off's, against release 1.3's whole run:
 

@@ -152,6 +152,8 @@ Each planted fault was caught by its own check: the counter that counts without 
 
 ``make 1g-checks`` then ran every own check on that layout in the same checkout (816 s, at 0859887, whose only change makes the target build release 1.2's hand-off views first: at 1be8de1 it had stopped at the SVF replay with ``svf: build/spare/handoff/ost.v missing``). All passed with the figures of the working tree: spare check 71 groups and 23.95 um, 16 chains of 627 to 628 flops with 2 lockups, scan shift 100,684 bits with no error, the four-state check, static drop 2.00% VDD and 2.24% VSS at 1.25 times peak and 1.60 / 1.81% and 1.51 / 1.49% in BIST groups A and B, floorplan, clock tree and gating (61.9%), SLVT share, the SVF replay 16 of 16 (with the stuck bit, macro 5 and group A fail; release 1.2's netlist fails the IDCODE test alone), views read back, and hand-off timing within 1.89 ps of sign-off's in every mode and corner.
 
+Last, ``signoff run signoff/ost_1g.toml --record`` in the same checkout at 0859887 (4,025 s): SIGNOFF PASS ost_1g, 30 passed (faults 1 of 1; the two faults planted only at a release are left out), not applicable: antenna, rebuilt, levels, record. The 16 figures that it wrote to ``runs/signoff.csv`` left the file unchanged.
+
 Worst slack per mode and corner, sign-off's, against release 1.3's whole run:
 
 .. list-table::

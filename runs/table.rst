@@ -170,7 +170,7 @@ over the core without fill.
      - 0
      - 0
      - 21,305 (58%)
-     - ``ost_1g``: whole run passes every check but the planted fault's, then faults alone pass (+20.0 / +13.1 ps); release run at 1be8de1 in a clean checkout SIGNOFF PASS, all three faults caught
+     - ``ost_1g``: whole run passes every check but the planted fault's, then faults alone pass (+20.0 / +13.1 ps); release run at 1be8de1 in a clean checkout SIGNOFF PASS, all three faults caught; whole run with ``--record`` there SIGNOFF PASS
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.

@@ -28,7 +28,7 @@ $(RING_SYNTH_DIR)/ost.v: $(RING_SYNTH_DIR)/synth.sum
 # touched nets' wires removed
 ring-edit: $(RING_PNR)/1_ring_edit.odb
 $(RING_STAMPS)/edit.sum: FORCE
-	$(call stamp,$(SPARE_STAMPS)/route.sum $(RING_CUTS) $(RING_SPARES) $(FLOW_COMMON) eco/ring.tcl)
+	$(call stamp,$(SPARE_STAMPS)/route.sum $(RING_CUTS) $(RING_SPARES) $(FLOW_COMMON) eco/ring.tcl eco/netlist_edit.tcl)
 $(RING_PNR)/1_ring_edit.odb: $(SPARE_PNR)/final.odb $(RING_STAMPS)/edit.sum
 	@mkdir -p $(RING_LOGS)
 	INPUT_DB=$< RESULTS_DIR=$(RING_PNR) CLOCK_TREE_BUILT=1 RING_CUTS=$(RING_CUTS) RING_SPARES=$(RING_SPARES) \
@@ -39,14 +39,15 @@ $(RING_PNR)/1_ring_edit.odb: $(SPARE_PNR)/final.odb $(RING_STAMPS)/edit.sum
 # into the edited layout
 ring-route: $(RING_PNR)/final.odb
 $(RING_STAMPS)/route.sum: FORCE
-	$(call stamp,$(RING_STAMPS)/edit.sum eco/ring_route.tcl eco/ring_splice.py eco/ring_final.tcl flow/settings.mk)
+	$(call stamp,$(RING_STAMPS)/edit.sum eco/route_nets.tcl eco/splice_nets.py eco/edit_final.tcl flow/settings.mk)
 $(RING_PNR)/final.odb: $(RING_PNR)/1_ring_edit.odb $(RING_STAMPS)/route.sum
-	RESULTS_DIR=$(RING_PNR) RING_EDIT_DEF=$(RING_PNR)/1_ring_edit.def RING_NETS=$(RING_PNR)/ring_nets.txt \
-	  $(PNR) eco/ring_route.tcl > $(RING_LOGS)/2_ring_route.log 2>&1 || (tail -20 $(RING_LOGS)/2_ring_route.log; exit 1)
+	RESULTS_DIR=$(RING_PNR) EDIT_TAG=ring EDIT_DEF=$(RING_PNR)/1_ring_edit.def EDIT_NETS=$(RING_PNR)/ring_nets.txt \
+	  EDIT_DRC_REPORT=$(RING_PNR)/2_ring_route_drc.rpt EDIT_SCRATCH_DEF=$(RING_PNR)/2_ring_scratch.def \
+	  $(PNR) eco/route_nets.tcl > $(RING_LOGS)/2_ring_route.log 2>&1 || (tail -20 $(RING_LOGS)/2_ring_route.log; exit 1)
 	grep '^ring:' $(RING_LOGS)/2_ring_route.log
-	python3 eco/ring_splice.py $(RING_PNR)/1_ring_edit.def $(RING_PNR)/2_ring_scratch.def $(RING_PNR)/ring_nets.txt \
+	python3 eco/splice_nets.py $(RING_PNR)/1_ring_edit.def $(RING_PNR)/2_ring_scratch.def $(RING_PNR)/ring_nets.txt \
 	  $(RING_PNR)/2_ring_route.def
-	RESULTS_DIR=$(RING_PNR) RING_ROUTE_DEF=$(RING_PNR)/2_ring_route.def $(PNR) eco/ring_final.tcl \
+	RESULTS_DIR=$(RING_PNR) EDIT_TAG=ring EDIT_ROUTE_DEF=$(RING_PNR)/2_ring_route.def $(PNR) eco/edit_final.tcl \
 	  > $(RING_LOGS)/3_finish.log 2>&1 || (tail -20 $(RING_LOGS)/3_finish.log; exit 1)
 	grep '^ring:' $(RING_LOGS)/3_finish.log
 	INPUT_DB=$@ CLOCK_TREE_BUILT=1 REPORT_PARASITICS=extracted $(PNR) flow/report.tcl > $(RING_LOGS)/3_final_func.rpt 2>&1

@@ -2,10 +2,11 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(RING_EDIT_DEF)
+read_def $::env(EDIT_DEF)
 set block [ord::get_db_block]
 
-set file [open $::env(RING_NETS)]
+set tag $::env(EDIT_TAG)
+set file [open $::env(EDIT_NETS)]
 set touched {}
 foreach name [split [string trim [read $file]] "\n"] {
   dict set touched $name 1
@@ -47,11 +48,14 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "ring: $held nets held with $shapes shapes, [dict size $touched] nets to route"
+puts "$tag: $held nets held with $shapes shapes, [dict size $touched] nets to route"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(EDIT_CLOCK_LAYERS)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(EDIT_CLOCK_LAYERS)
+}
 global_route -critical_nets_percentage 0 -verbose
-detailed_route -no_timing -output_drc $::env(RESULTS_DIR)/2_ring_route_drc.rpt \
+detailed_route -no_timing -output_drc $::env(EDIT_DRC_REPORT) \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-write_def $::env(RESULTS_DIR)/2_ring_scratch.def
+write_def $::env(EDIT_SCRATCH_DEF)

@@ -40,11 +40,11 @@ def main():
     for name in wanted:
         key = name if name in edit_entries else re.sub(r"([\[\]])", r"\\\1", name)
         if key not in edit_entries or key not in scratch_entries:
-            sys.exit(f"ring-splice: FAIL net {name} is missing from the edited or the scratch layout")
+            sys.exit(f"splice: FAIL net {name} is missing from the edited or the scratch layout")
         first, last = scratch_entries[key]
         body = scratch[first:last + 1]
         if not any("ROUTED" in line for line in body):
-            sys.exit(f"ring-splice: FAIL net {name} has no wire in the scratch layout")
+            sys.exit(f"splice: FAIL net {name} has no wire in the scratch layout")
         replace[edit_entries[key][0]] = (edit_entries[key][1], body)
 
     out = []
@@ -58,7 +58,7 @@ def main():
             out.append(edit[index])
             index += 1
     open(args.out, "w").write("".join(out))
-    print(f"ring-splice: {len(replace)} nets take their wires from {args.scratch}")
+    print(f"splice: {len(replace)} nets take their wires from {args.scratch}")
 
 
 if __name__ == "__main__":

@@ -2,7 +2,7 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
-read_def $::env(RING_ROUTE_DEF)
+read_def $::env(EDIT_ROUTE_DEF)
 set block [ord::get_db_block]
 
 # a DEF holds no do-not-touch marks, so the spare gates get theirs again
@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
 }
 
 # The DEF writer gives a group's members in reverse, so they are put back
-# in the order that release 1.2's DEF has them.
+# in the order that the start layout's DEF has them.
 foreach group [$block getGroups] {
   set members [$group getInsts]
   foreach inst $members {
@@ -25,7 +25,7 @@ foreach group [$block getGroups] {
 }
 
 check_placement
-puts "ring: [check_wiring] wiring faults"
+puts "$::env(EDIT_TAG): [check_wiring] wiring faults"
 
 set results $::env(RESULTS_DIR)
 write_db $results/final.odb

@@ -70,12 +70,29 @@ def main():
     parser.add_argument('--free', help='instance names of lockup latches to cut out')
     parser.add_argument('--freed', help='file that lists the nets made inputs by --free')
     parser.add_argument('--inputs', help='such a file, whose nets become unused inputs')
+    parser.add_argument('--rename', action='append', default=[], metavar='OLD=NEW',
+                        help='an instance that takes the name of its register in the other netlist')
+    parser.add_argument('--drop', help='instances to leave out, such as the free spare flip-flops')
     args = parser.parse_args()
 
     with open(args.source) as handle:
         text = handle.read()
     for port in args.drop_output:
         text = drop_output(text, args.top, port)
+    for pair in args.rename:
+        old, new = pair.split('=', 1)
+        text, count = re.subn(r'(?m)^(\s*\w+\s+)' + re.escape(old) + r'(\s*\()', lambda m: m.group(1) + '\\' + new + ' ' + m.group(2).lstrip(), text)
+        if count != 1:
+            sys.exit(f'equiv_netlist: {old} names {count} instances, not one')
+    dropped = 0
+    if args.drop:
+        def keep(match):
+            nonlocal dropped
+            if fnmatch.fnmatchcase(match.group(2).lstrip('\\'), args.drop):
+                dropped += 1
+                return ''
+            return match.group(0)
+        text = re.sub(r'(?ms)^(\s*\w+\s+)(' + NAME + r')\s*\(.*?\);\n', keep, text)
 
     nets = []
     if args.free:
@@ -90,7 +107,7 @@ def main():
 
     with open(args.target, 'w') as handle:
         handle.write(text)
-    print(f'equiv_netlist: {args.target}: {len(nets)} inputs added')
+    print(f'equiv_netlist: {args.target}: {len(nets)} inputs added, {dropped} instances left out')
 
 
 if __name__ == '__main__':

@@ -197,7 +197,7 @@ CELL_MODELS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7
 model-check:
 	rm -rf build/model_check && mkdir -p build/model_check
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -DFUNCTIONAL --top-module ost_tb --Mdir build/model_check/obj -o ost_tb $(CELL_MODELS) \
+	  -DFUNCTIONAL -Itb --top-module ost_tb --Mdir build/model_check/obj -o ost_tb $(CELL_MODELS) \
 	  tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv $(RTL_FILES) $(BENCH_FILES) > build/model_check/build.log 2>&1
 	python3 scripts/check_model.py build/model_check/obj/ost_tb
 	! python3 scripts/check_model.py build/model_check/obj/ost_tb --doctor > build/model_check/doctor.log

@@ -36,7 +36,7 @@
   "bench": {
     "top": "ost_tb",
     "files": ["tb/ost_tb.sv"],
-    "inc": [],
+    "inc": ["tb/"],
     "data": [],
     "seconds": 40,
     "plusargs": [

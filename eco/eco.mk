@@ -18,7 +18,7 @@ ECO_OFF_CELL = DFFLQNx1_ASAP7_75t_R
 define patched_copy
 	rm -rf $(1).new && mkdir -p $(1).new
 	cp -r rtl tb design.json $(1).new/
-	for patch in $(2); do patch -s -p1 -d $(1).new < $$patch || exit 1; done
+	for patch in $(2); do patch -s --no-backup-if-mismatch -p1 -d $(1).new < $$patch || exit 1; done
 	sed -i -e 's#"\(rtl\|tb\)/#"$(1)/\1/#g' $(1).new/design.json
 	rm -rf $(1) && mv $(1).new $(1)
 endef

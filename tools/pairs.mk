@@ -3,15 +3,15 @@ PAIRS_SYNTH = $(subst $(ECO_SYNTH_DIR),$(PAIRS_SYNTH_DIR),$(subst $(ECO_SRC)/,$(
 
 # release 1.4's routed netlist against its patched rtl synthesized again, in functional mode: register
 # by register (tools/equiv_layout.yaml.in), and from the reset of all three domains with registers
-# free, which writes the waves of a difference as a run from reset. The spare flop takes the name of
+# free, which writes the waves of a difference as a run from reset. Each spare flop takes the name of
 # the register that it stands for. Only exit 0 of both passes; exit 1 of either is a difference.
 PAIRS_EQUIV_DIR = $(PAIRS_DIR)/equiv
-PAIRS_REGISTER = spare_g16_dff_scan=u_client_link.second_due_q$$_SDFF_PP0_
+PAIRS_REGISTERS = spare_g27_dff_scan=u_client_link.second_due_q$$_SDFF_PP0_ spare_g26_dff_scan=u_mbist.settled_q$$_SDFF_PP0_
 PAIRS_RESETS = reset: {core_rst_n: 0, ring_rst_n: 0, trst_n: 0}\nreset_cycles: 3
 define PAIRS_EQUIV
 rm -rf $(PAIRS_EQUIV_DIR) && mkdir -p $(PAIRS_EQUIV_DIR)/paired/input $(PAIRS_EQUIV_DIR)/reset
 python3 tools/equiv_netlist.py $(PAIRS_PNR)/final.v $(PAIRS_EQUIV_DIR)/paired/input/layout.v --drop-output scan_out \
-  --free 'scan_lockup_*' --freed $(PAIRS_EQUIV_DIR)/paired/input/lockups.txt --rename '$(PAIRS_REGISTER)' --drop 'spare_g*_dff_*' \
+  --free 'scan_lockup_*' --freed $(PAIRS_EQUIV_DIR)/paired/input/lockups.txt $(foreach register,$(PAIRS_REGISTERS),--rename '$(register)') --drop 'spare_g*_dff_*' \
   > $(PAIRS_EQUIV_DIR)/netlist.log
 python3 tools/equiv_netlist.py $(PAIRS_SYNTH_DIR)/ost.v $(PAIRS_EQUIV_DIR)/paired/input/ost.v --drop-output scan_out \
   --inputs $(PAIRS_EQUIV_DIR)/paired/input/lockups.txt >> $(PAIRS_EQUIV_DIR)/netlist.log

@@ -154,7 +154,7 @@ check-floorplan:
 
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
-include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk
+include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk eco/pairs.mk tools/pairs.mk
 include grade/grade.mk tools/grade.mk
 
 picture:

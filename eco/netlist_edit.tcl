@@ -49,7 +49,7 @@ proc cell_places {block} {
   return $places
 }
 
-# each pin of the table leaves the net that the table gives it
+# each pin of the table leaves the net that the table gives it, a spare's too
 proc move_pins {block table} {
   set touched {}
   foreach row [read_table $table] {
@@ -58,8 +58,12 @@ proc move_pins {block table} {
     if {[net_of $iterm] ne $net} {
       error "$::edit_tag: $pin is on [net_of $iterm], the plan has $net"
     }
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect [find_or_create_net $block $new_net]
+    $inst setDoNotTouch $kept
     lappend touched $net $new_net
   }
   return $touched

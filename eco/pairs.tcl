@@ -1,0 +1,31 @@
+source flow/open.tcl
+source eco/netlist_edit.tcl
+
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set edit_tag pairs
+
+# start state
+set places_before [cell_places $block]
+set nets_before [llength [$block getNets]]
+
+# pins moved off their nets, and spares out of their groups
+set touched [move_pins $block $::env(PAIRS_CUTS)]
+lappend touched {*}[take_spares $block $::env(PAIRS_SPARES)]
+
+# the plan's nets, fixed before the first run
+set file [open $::env(PAIRS_PLANNED_NETS)]
+set planned [lsort [split [string trim [read $file]] "\n"]]
+close $file
+set found [lsort -unique $touched]
+if {$found ne $planned} {
+  set extra [lmap name $found {expr {$name in $planned ? [continue] : $name}}]
+  set missing [lmap name $planned {expr {$name in $found ? [continue] : $name}}]
+  error "pairs: touched nets differ from the plan, not planned: $extra, planned but untouched: $missing"
+}
+puts "pairs: [llength $found] nets touched, as planned"
+
+release_wires $block $touched $results/pairs_nets.txt $nets_before
+check_places $block $places_before
+
+save_stage 1_pairs_edit

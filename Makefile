@@ -211,20 +211,21 @@ equiv-layout: $(RESULTS_DIR)/2_place.odb
 include model/murphi/model.mk
 
 # The function checks of release 1.0 and of the patched copies of releases 1.1,
-# 1.3 and 2.0 run side by side.
+# 1.3, 1.4 and 2.0 run side by side.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-.PHONY: ci-function ci-eco-function ci-ring-function ci-1g-function
+.PHONY: ci-function ci-eco-function ci-ring-function ci-pairs-function ci-1g-function
 ci:
-	$(MAKE) -j4 ci-function ci-eco-function ci-ring-function ci-1g-function
+	$(MAKE) -j5 ci-function ci-eco-function ci-ring-function ci-pairs-function ci-1g-function
 	$(MAKE) 1g-equiv
 	$(MAKE) eco-tap-rtl
 	$(MAKE) ring-bench
+	$(MAKE) pairs-bench
 	$(MAKE) spare-check-cases
 	$(MAKE) place
 	$(MAKE) gate check-floorplan scan-check
 	$(MAKE) equiv-layout
 	$(SIGNOFF) run signoff/ost.toml --early $(RESULTS_DIR)/2_place.def --out build/ci/early
-	@echo "ci: 14 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 ci-function:
 	@mkdir -p build/ci
@@ -243,6 +244,12 @@ ci-ring-function: ring-src
 	$(SIGNOFF) run signoff/ost_ring.toml --only $(FUNCTION_CHECKS) --out build/ci/ring_function > build/ci/ring_function.log 2>&1 \
 	  || { cat build/ci/ring_function.log; exit 1; }
 	cat build/ci/ring_function.log
+
+ci-pairs-function: pairs-src
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/ost_pairs.toml --only $(FUNCTION_CHECKS) --out build/ci/pairs_function > build/ci/pairs_function.log 2>&1 \
+	  || { cat build/ci/pairs_function.log; exit 1; }
+	cat build/ci/pairs_function.log
 
 ci-1g-function: 1g-src
 	@mkdir -p build/ci

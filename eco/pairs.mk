@@ -132,3 +132,25 @@ pairs-checks: ring-views
 	$(MAKE) -j4 $(PAIRS_OWN) handoff-timing
 	$(MAKE) $(PAIRS_OWN) signoff-paths
 	$(MAKE) pairs-equiv pairs-bench
+
+# The directed bench of the patch on three releases: it must fail on release
+# 1.3's rtl and pass on release 1.4's. Release 2.0's result is recorded, since
+# its abort in the drain can still split a cancel-replace.
+PAIRS_BENCH = $(PAIRS_DIR)/pairs_bench
+PAIRS_BENCH_FILE = $(PAIRS_SRC)/tb/pairs_tb.sv
+pairs_bench_list = { echo -DFUNCTIONAL $(CELL_MODELS) | tr ' ' '\n'; $(call eco_bench_list,$(1)); ls tb/models/*.sv; \
+  echo -I$(PAIRS_SRC)/tb; echo $(PAIRS_BENCH_FILE); }
+pairs-bench: pairs-src ring-src 1g-src
+	rm -rf $(PAIRS_BENCH) && mkdir -p $(PAIRS_BENCH)
+	$(call pairs_bench_list,$(RING_SRC)/design.json) > $(PAIRS_BENCH)/1.3.f
+	$(call pairs_bench_list,$(G1_SRC)/design.json) > $(PAIRS_BENCH)/2.0.f
+	$(call pairs_bench_list,$(PAIRS_SRC)/design.json) > $(PAIRS_BENCH)/1.4.f
+	$(SIM) --top pairs_tb -f $(PAIRS_BENCH)/1.4.f +period_ns=1.176 > $(PAIRS_BENCH)/1.4.log 2>&1 \
+	  || { grep -E '^BENCH' $(PAIRS_BENCH)/1.4.log | head -6; exit 1; }
+	test "$$(grep '^BENCH' $(PAIRS_BENCH)/1.4.log | tail -1)" = "BENCH PASS"
+	-$(SIM) --top pairs_tb -f $(PAIRS_BENCH)/1.3.f +period_ns=1.176 > $(PAIRS_BENCH)/1.3.log 2>&1
+	grep -m3 '^BENCH ERROR' $(PAIRS_BENCH)/1.3.log
+	test "$$(grep '^BENCH' $(PAIRS_BENCH)/1.3.log | tail -1 | cut -d' ' -f1-2)" = "BENCH FAIL"
+	-$(SIM) --top pairs_tb -f $(PAIRS_BENCH)/2.0.f +period_ns=1 > $(PAIRS_BENCH)/2.0.log 2>&1
+	@echo "release 2.0: $$(grep -c '^BENCH ERROR' $(PAIRS_BENCH)/2.0.log) errors, $$(grep '^BENCH' $(PAIRS_BENCH)/2.0.log | tail -1)"
+	@echo "pairs-bench: PASS, the directed bench fails on release 1.3's rtl and passes on release 1.4's"

@@ -228,3 +228,59 @@ The plan of the 1 GHz grade (*Jewelwing-OST plan*, Release 2.0: the 1 GHz grade)
      - minor
      - None in the RTL; both are listed in the README. Sign-off runs the bench's own seed.
      - the seed sweep of run 015: release 2.0 fails 5 of 720 runs, three on the bench's own reset check and two as the known limit
+
+Release 1.4
+===========
+
+The plan of release 1.4 (*Jewelwing-OST plan*, Release 1.4: cancel-replace across a BIST run) and the interface document's cases were reviewed after the first routed layout, by a reviewer who had no part in it and who received the requirements, the plan, the interface document and the patched RTL. The cases worked were a first beat taken in the cycle that the hold rises, a second beat many cycles later under back-pressure with the hold pending, an abort in the drain while a second beat is due, an abort and a new start back to back, a core reset while a second beat is due, a first beat that the link refuses, scan capture with the new flops, hold at FF on the changed clock leaf and the four-state check. Cases 1 to 6 and 9 were simulated, 7 and 8 worked by reading. None of these cases failed. The findings below came from neighbouring cases. The results in the last column come from run 016.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, result
+   * - R1
+     - The client stream enable splits a pair. A first beat is taken, ``CONTROL`` is written to 0x2, a run starts. The link counts as idle with the second beat due, so the drain completes and the run forgets. With the enable set again during the March, ``held`` no longer keeps the link shut and a beat is taken while the macros are under test (beat at cycle 2560 with group A selected). Release 2.0 carries the same fault.
+     - serious
+     - The link takes a due second beat whatever the enable (``ready_q <= (enable | second_due_next) & ...``), one more spare ``AO32`` on the ready register's enable input. The interface document states it.
+     - @R1@
+   * - R2
+     - The interface's second case said ``cli_ready`` stays high until the second beat is taken. With reports stalled and 14 orders ahead of the first beat, the skid buffer is full and ``cli_ready`` is low from cycle 744 to 1594 while a second beat is due. The pair still completes before the March.
+     - minor
+     - The row now says that the run does not lower ``cli_ready`` while a second beat is due and that a full skid buffer still can.
+     - @R2@
+   * - R3
+     - With reports stalled, a run started and ``trst_n`` pulsed in the drain, the run is still in the drain 22,000 cycles later, with both links shut. Release 1.3 aborts in 14 cycles. Only a core reset ends it.
+     - minor
+     - None in the RTL, since the abort must wait for the pair. The interface's ``trst_n`` row and the cancel-replace section state that an abort in the drain waits for the drain, and that only a core reset ends a drain held by a missing second beat or by ``rpt_ready`` low.
+     - @R3@
+   * - R4
+     - The plan gave the idle flag's arrival as 986 ps after the clock edge and the settled flag's ``D`` +377.1 ps of slack, which cannot both hold within 1.176 ns.
+     - minor
+     - The 986 ps count from the source clock and hold 317 ps of clock tree. The plan says so, and the figures are taken again from the routed layout.
+     - the plan's slack table, from run 016's layout
+   * - R5
+     - The plan said 141 spare flops stay off the chains. 71 groups hold 142 flops, and two are taken, so 140 stay off.
+     - minor
+     - The plan says 140.
+     - ``eco/pairs_chain.py``: 140 spare flops stay off the chains
+   * - R6
+     - The plan said the patch applies to release 2.0's copy after ``grade/link_pairs.patch``. ``patch -N`` exits 1 there and a real apply leaves rejects, and its identification hunks would give the grade release 1.4's values.
+     - minor
+     - The plan says what a grade patch needs: the enable term on top of ``grade/link_pairs.patch``, the sequencer hunk and the bench, and identification hunks of the grade's own.
+     - not run: no grade release is made
+   * - R7
+     - The port budgets said every link input but ``rpt_ready`` is captured by a flop. ``cli_data[127:125]`` now reach ``ready_q`` and ``second_due_q`` through the type decode and two ``AO32`` gates.
+     - minor
+     - The plan names these inputs and their logic.
+     - @R7@
+   * - R8
+     - The fourth case said a start set again after the drain completes starts a new run with the links closed throughout. That holds only while the records are being initialised after the abort. Set after the links reopen, it starts an ordinary run and events are taken between the two runs.
+     - minor
+     - The row is limited to a set during the initialisation.
+     - the reviewer's simulation of the later set: the new run waits in the drain through initialisation, links shut until cycle 8235
+

@@ -318,6 +318,33 @@ The LEF's 1,049 pins are release 1.3's byte for byte but for their order in the 
 
 Every crossing is bounded to one ``core_clk`` period, so a synchronizer's first stage has about 860 ps to resolve at 1 GHz in place of about 1,035 ps at 850 MHz. The kit gives no time constant for its flops, so no MTBF is stated.
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.3 changed in the metal layers alone, so that a cancel-replace stays whole across a BIST run (*Jewelwing-OST interface*, Cancel-replace across a BIST run). It drops into the chip where release 1.3 sits: the LEF's pins, the pin order and every pin's place, layer and shape are release 1.3's. Its views stand in ``build/pairs/handoff/`` with the same file names, written by ``make pairs-views`` by the same recipe as release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - identification
+     - releases 1.0 to 1.2
+     - releases 1.3 and 2.0
+     - release 1.4
+   * - ``ID`` register (ring register 0)
+     - 0x4F535401
+     - 0x4F535402
+     - 0x4F535403
+   * - TAP IDCODE
+     - 0x10057001
+     - 0x20057001 (version 2)
+     - 0x30057001 (version 3)
+
+Two spare scan flops join the chains, one on chain 5 and one on chain 6, so release 1.4 has its own chain description, scan procedure and STIL file (``ost_scan.json``, ``ost_scan.stil``), and patterns of release 1.3 do not apply to it. Its ``ost_bist.svf`` holds release 1.3's 16 tests with the IDCODE test against 0x30057001, and its spare list marks the 21 spares in use.
+
+Software may start and abort BIST while cancel-replaces are being sent, and may clear the client stream enable between the two beats: release 1.4 takes the second beat first. Note that an abort in the drain, by the start bit or by ``trst_n``, waits until the drain completes, so a missing second beat or ``rpt_ready`` held low keeps the block in the drain until a core reset. A start bit cleared and set again before the drain completes is never seen, and the run goes on with the mask that it started with. The March begins one cycle later than in release 1.3.
+
+For releases 1.0 to 1.3 the rule stays: the client must not start or abort a BIST run, or clear the client stream enable, while cancel-replaces are being sent. Release 2.0 keeps a run that completes whole, but an abort in its drain or a cleared client enable can still split a pair, so the rule stays for those two cases until the grade's next release.
+
 Scan
 ====
 
@@ -388,7 +415,7 @@ The die is 248.076 x 154.980 um. Signals use M1 to M7, and M8 and M9 carry power
 Known limits
 ============
 
-* ``tdo`` changes on the rising edge of ``tck`` and must be retimed by the chip (see TAP), in both releases.
+* ``tdo`` changes on the rising edge of ``tck`` and must be retimed by the chip (see TAP), in every release.
 * At most four completely filled orders with an answer outstanding have their exchange entry released at once. A fifth keeps its entry until its answer.
 * A stale answer in the four cycles after its slot is reserved again is reported as a state error rather than a stale handle.
 * SRAM timing, power and drop figures are estimates, because the fakeram views have a typical corner and placeholder power.

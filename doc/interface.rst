@@ -466,7 +466,7 @@ Each clock domain has its own reset port, asserted asynchronously and released i
    * - ``ring_rst_n``
      - Resets the ring node and the ring side of the register handshake. ``ring_out_valid`` is low. An access whose request the core has not yet taken is lost; one that it has taken completes inside the core, and its response is lost. A frame that arrives while the node is in reset is lost, so on a ring of several instances a node in reset cuts the ring, and a response from an instance before it is lost too.
    * - ``trst_n``
-     - Returns the TAP to Test-Logic-Reset, selects IDCODE and clears the BIST start and mask registers. A BIST run in progress is aborted and reports not done. The start register is cleared by ``trst_n`` even while ``tck`` is stopped.
+     - Returns the TAP to Test-Logic-Reset, selects IDCODE and clears the BIST start and mask registers. A BIST run in progress is aborted and reports not done. In release 1.4 an abort in the drain takes effect when the drain completes (see Memory BIST). The start register is cleared by ``trst_n`` even while ``tck`` is stopped.
 
 After a core reset, and after every BIST run (finished or aborted), the block writes every record as closed before it accepts an event. This takes 256 cycles, during which ``cli_ready`` and ``exc_ready`` stay low and the STATUS register shows the initialisation. An event that arrives in the first cycle after ``cli_ready`` or ``exc_ready`` rises is accepted normally. No exchange answer from before a reset can reach an order made after it.
 
@@ -540,7 +540,7 @@ The registers are 32 bits wide, in the core domain. Writes to read-only register
      - ``CONTROL``
      - read, write
      - 0x3
-     - bit 0 client stream enable, bit 1 exchange stream enable; while an enable is 0 the stream's ready is low
+     - bit 0 client stream enable, bit 1 exchange stream enable; while an enable is 0 the stream's ready is low, except that release 1.4 still takes a due second beat of a cancel-replace
    * - 2
      - ``STATUS``
      - read
@@ -672,17 +672,19 @@ The two beats of a cancel-replace always fall on the same side of the forgetting
    * - first beat offered while ``cli_ready`` is low, or not yet taken when ``cli_ready`` falls for the run
      - No pair has begun. The beat waits at the port and is taken as a first beat after the links reopen, with the orders forgotten.
    * - first beat taken before the run starts or in the cycle in which ``cli_ready`` would fall for it
-     - ``cli_ready`` stays high until the second beat is taken, however long it takes to arrive, and falls in the cycle after it. The pair completes and its report leaves before the March elements begin, and the run forgets the order that it made.
+     - The run does not lower ``cli_ready`` while the second beat is due, however long it takes to arrive, and ``cli_ready`` falls in the cycle after the beat is taken. A full skid buffer still lowers it under back-pressure, as at any time. The pair completes and its report leaves before the March elements begin, and the run forgets the order that it made.
+   * - client stream enable (``CONTROL`` bit 0) cleared while a second beat is due, before or during the run
+     - The link still takes the second beat, so the pair completes before the March elements begin. The enable takes effect at the next event boundary.
    * - start bit cleared, or TAP reset, during the drain with a second beat due
      - The run is aborted and no done bit is set. ``cli_ready`` stays high until the second beat is taken. The block waits until every event in flight, the pair included, has finished and its report has left, then forgets every order, initialises the records and reopens the links.
    * - start bit cleared during the drain and set again
-     - A clear is seen only when the drain is complete. If the bit is set again before then, the clear is never seen and the run goes on with the mask that it started with. If it is set again later, the aborted run ends first and a new run begins at once with the new mask, while the records are being initialised, so the links stay closed until it ends.
+     - A clear is seen only when the drain is complete. If the bit is set again before then, the clear is never seen and the run goes on with the mask that it started with. If it is set again while the records are being initialised after the abort, a new run begins with the new mask and the links stay closed until it ends. Set later, it starts an ordinary run.
    * - start bit cleared during the March elements or the flush
      - No second beat can be due, since the drain ended with the link idle. The run is aborted as before.
    * - core reset with a second beat due
      - The reset forgets the first beat with every order. The first beat after the reset is read by its own type field, so the client must send the whole cancel-replace again.
 
-The client must still follow every first beat with its second beat. An abort in the drain waits for that beat without limit. In releases 1.0 to 1.3 ``cli_ready`` can fall between the two beats, so a run can forget the orders between them and the second beat then meets a stale first beat. In release 2.0 the second row holds, but an abort in the drain can forget the orders before a due second beat arrives. For those releases the client must not start or abort a BIST run while cancel-replaces are being sent (*Jewelwing-OST integration*, Release 1.4).
+The client must still follow every first beat with its second beat. An abort in the drain, by the start bit or by ``trst_n``, waits for that beat and for the report link without limit, and a drain held by a missing second beat or by ``rpt_ready`` low ends only with a core reset. In releases 1.0 to 1.3 ``cli_ready`` can fall between the two beats, so a run can forget the orders between them and the second beat then meets a stale first beat. In release 2.0 the second row holds, but an abort in the drain can forget the orders before a due second beat arrives. For those releases the client must not start or abort a BIST run while cancel-replaces are being sent (*Jewelwing-OST integration*, Release 1.4).
 
 Scan
 ====

@@ -470,12 +470,12 @@ Release 1.4: cancel-replace across a BIST run
 
 Release 1.4 keeps the two beats of a cancel-replace on one side of the forgetting that ends every BIST run (design review G14), as *Jewelwing-OST interface* (Cancel-replace across a BIST run) states it. Releases 1.0 to 1.3 can drop ``cli_ready`` between the two beats, and the run then forgets the order that the second beat meets. The change is made in the metal layers of release 1.3 with release 1.2's spare cells, and ``eco/pairs.patch`` gives it as RTL after the patches of releases 1.1 and 1.3. The identification values advance to ``ID`` 0x4F535403 and IDCODE 0x30057001 (version 3).
 
-The change has two parts. The client link holds off the BIST hold while a second beat is due, as release 2.0 does. The BIST sequencer sees a cleared start bit in its drain only once the drain is complete, so that an abort waits for a due second beat and for every event in flight before the block forgets the orders::
+The change has two parts. The client link holds off the BIST hold while a second beat is due, as release 2.0 does, and it also takes a due second beat while its stream enable is low, which release 2.0 does not. The BIST sequencer sees a cleared start bit in its drain only once the drain is complete, so that an abort waits for a due second beat and for every event in flight before the block forgets the orders::
 
     // link_skid, client link (PAIRED = 1)
     assign second_due_next = PAIRED & (push ? !second_due_q & (in_data[WIDTH-1:WIDTH-3] == 3'd2) : second_due_q);
     assign held = hold & !second_due_next;
-    ready_q <= enable & !held & !init_busy & (count_next != 2'd2);
+    ready_q <= (enable | second_due_next) & !held & !init_busy & (count_next != 2'd2);
     second_due_q <= second_due_next;            // cleared by rst_n
 
     // mbist_controller
@@ -485,11 +485,11 @@ The change has two parts. The client link holds off the BIST hold while a second
     // start_seen takes the place of start in the sequencer and its outputs, and
     // settled that of (wait_q == 4'd0 && idle) in the drain
 
-Two registers are added, ``u_client_link.second_due_q`` and ``u_mbist.settled_q``. The second is there for timing. The core's idle flag arrives 986 ps after the clock edge at the slow corner, and a trial route that fed it straight into the sequencer's start missed setup by 109 ps. Taken a cycle late, it keeps the idle tree off the sequencer's paths, and the March begins one cycle later than in release 1.3. ``settled`` reads the count again, so that the registered flag stands in the netlist exactly where the combined term stood.
+Two registers are added, ``u_client_link.second_due_q`` and ``u_mbist.settled_q``. The second is there for timing. The core's idle flag arrives 986 ps after the source clock's edge at the slow corner (317 ps of it in the clock tree), and a trial route that fed it straight into the sequencer's start missed setup by 109 ps. Taken a cycle late, it keeps the idle tree off the sequencer's paths, and the March begins one cycle later than in release 1.3. ``settled`` reads the count again, so that the registered flag stands in the netlist exactly where the combined term stood.
 
 The netlist change follows the gates of release 1.3, found by their function and checked by equivalence against the patched RTL synthesized again:
 
-* The client link's ready register takes its hold term from an ``AND3`` that the exchange link shares. Its input is moved to an ``AO32`` of that term or (the next second-due state and not initialising).
+* The client link's ready register takes its hold term from an ``AND3`` that the exchange link shares. Its input is moved to an ``AO32`` of that term or (the next second-due state and not initialising), and the enable input beside it to the enable or (the next second-due state and not initialising), an ``AOI22`` and an inverter.
 * The next second-due state is an ``AO32`` of the link's transfer, the register and the type bits, with the reset folded in, next to the type bits' buffers south of the link. Its register is group 27's scan flop.
 * The synchronized start reaches the sequencer through nine pins. They move to an ``AOI22`` of the start (through a spare inverter) and of the drain state with the flag low. The flag's register is group 26's scan flop, whose ``D`` is an ``AO32`` of the drain state, the combined idle term and reset, and whose output joins the count through a ``NOR2``.
 * IDCODE bit 28's and ``ID`` bit 0's exclusive-or gates of release 1.3 take their second input from their group's low tie again, so those bits return to the RTL's base values.
@@ -506,48 +506,53 @@ The netlist change follows the gates of release 1.3, found by their function and
      - a first beat (type 2) out of reset
      - ``cli_data[127:125]`` after their port buffers, the inverted reset
      - 10 um from the link's data registers
-     - +177.8, +25.4
+     - +171.7, +27.5
    * - ``spare_g16_oai22``
      - second beat due, out of reset
      - the register's output, the inverted reset
      - beside the ``AO32``
-     - +246.2, +87.1
+     - +240.4, +88.8
    * - ``spare_g16_ao32``
      - next second-due state
      - the transfer and its inverse, the type term, the register
      - 9 um from the transfer's inverter
-     - +129.7, +25.4
+     - +123.9, +27.5
    * - ``spare_g27_dff_scan``
      - ``u_client_link.second_due_q``
      - the next state, ``core_clk`` leaf 226, scan enable, chain 6
      - 8 um from the ready register's leaf, 22 um from the ``AO32``
-     - +664.0, +51.2
+     - +658.1, +51.4
    * - ``spare_g28_ao32``
      - the client link's hold term
      - the next state, not initialising, the shared hold term
      - 18 um from the ready register's ``AND3``
-     - +129.7, +60.4
+     - +123.9, +62.7
+   * - ``spare_g27_aoi22``, ``spare_g27_inv_x1``
+     - the client link's enable term
+     - the next state, not initialising, the stream enable
+     - 7 um from the ready register's ``AND3``
+     - +153.0, +52.8
    * - ``spare_g26_inv_x1``, ``spare_g26_aoi22``
      - the start as the sequencer sees it
      - the synchronized start, the drain state, the flag
      - 7 um from the sequencer
-     - +444.5 and +199.6, +80.1
+     - +445.3 and +200.6, +79.8
    * - ``spare_g26_ao32``, ``spare_g26_dff_scan``, ``spare_g26_nor2``
      - ``u_mbist.settled_q`` and its use
      - the drain state, the combined idle term, reset, the count at 0
      - 7 um from the sequencer
-     - +377.1, +365.3 and +199.6, +17.7 at the flop
+     - +377.4, +364.6 and +200.6, +18.2 at the flop
    * - ``spare_g26_xor2``, ``spare_g74_xor2``
      - IDCODE bit 28 and ``ID`` bit 0
      - their old ``D`` alone, the other input on the low tie
      - unchanged
      - unchanged
 
-Both flops join ``core_clk`` leaf 226 (``clkbuf_leaf_226_net8689``, a ``BUFx8`` at (105.5, 61.6) um with 24 sinks, the client link's ready register among them), so one clock net changes. Its 24 other sinks see their clock 2.0 to 3.4 ps later at SS and 1.0 to 2.1 ps later at FF, and group 27's flop sits 7 um east of the leaf's other sinks. The slacks in the table are those of the routed layout (run 016), in the functional mode, and the scan hops into and out of the flops keep at least 17.7 ps of hold at FF in shift. Each flop is cleared by the core reset through its ``D``, as every other register of the two units is. Each is stitched into the nearest chain hop whose flops share a ``core_clk`` leaf with it: group 27's flop after ``u_exchange_pipe.freed_slot[2]`` on chain 6 (625 to 626 flops), and group 26's after ``u_client_index.late_slot_q[8]`` on chain 5 (622 to 623), with ``SE`` on the hop's own scan enable net. The chains then hold 623 to 628 flops, within 1%, and the chain description, scan procedure and STIL are written again from release 1.3's chain description with the two flops added (``eco/pairs_chain.py``). The other 141 spare flops stay off the chains.
+Both flops join ``core_clk`` leaf 226 (``clkbuf_leaf_226_net8689``, a ``BUFx8`` at (105.5, 61.6) um with 24 sinks, the client link's ready register among them), so one clock net changes. Its 24 other sinks see their clock 2.1 to 3.5 ps later at SS and 1.0 to 2.1 ps later at FF, and group 27's flop sits 7 um east of the leaf's other sinks. The slacks in the table are those of the routed layout (run 016), in the functional mode, and the scan hops into and out of the flops keep at least 18.2 ps of hold at FF in shift. Each flop is cleared by the core reset through its ``D``, as every other register of the two units is. Each is stitched into the nearest chain hop whose flops share a ``core_clk`` leaf with it: group 27's flop after ``u_exchange_pipe.freed_slot[2]`` on chain 6 (625 to 626 flops), and group 26's after ``u_client_index.late_slot_q[8]`` on chain 5 (622 to 623), with ``SE`` on the hop's own scan enable net. The chains then hold 623 to 628 flops, within 1%, and the chain description, scan procedure and STIL are written again from release 1.3's chain description with the two flops added (``eco/pairs_chain.py``). The other 140 spare flops stay off the chains.
 
-The change touches 38 nets, listed in ``eco/pairs_nets.txt``: the 12 new ones (ten gate outputs and two flop outputs) and 26 that exist (the type bits, the transfer and its inverse, the reset nets, the not-initialising net, the shared hold term, the synchronized start, the drain state, the combined idle term and its inverse, the count-at-0 net, the two scan hops and scan enables, clock leaf 226, the IDCODE capture net, the register-0 net, and the low tie nets of the five groups used). The edit script checks the set against that list before it routes. Only wires and vias on M1 to M7 change, and every other net, the clock nets included but for leaf 226, keeps its wires.
+The change touches 41 nets, listed in ``eco/pairs_nets.txt``: the 14 new ones (12 gate outputs and two flop outputs) and 27 that exist (the type bits, the transfer and its inverse, two reset nets, the not-initialising net, the shared hold term, the client stream enable, the synchronized start, the drain state, the combined idle term and its inverse, the count-at-0 net, the two scan hops and scan enables, clock leaf 226, the IDCODE capture net, the register-0 net, and the low tie nets of the five groups used). The edit script checks the set against that list before it routes. Only wires and vias on M1 to M7 change, and every other net, the clock nets included but for leaf 226, keeps its wires.
 
-The same RTL change serves the 1 GHz grade's next release. On release 2.0's copy, after ``grade/link_pairs.patch``, the ``link_skid.sv`` and ``ost.sv`` hunks of ``eco/pairs.patch`` are found already applied (they are that patch's own), and the sequencer, identification and bench hunks apply as they stand (``patch --dry-run -N``). The grade's identification values are its own choice.
+The same RTL change serves the 1 GHz grade's next release, but ``eco/pairs.patch`` does not apply to release 2.0's copy as it stands. After ``grade/link_pairs.patch`` its ``ost.sv`` hunk is already in place and its ``link_skid.sv`` hunks differ by the enable term alone, so a grade patch needs that term on top of ``grade/link_pairs.patch``, the sequencer hunk and the bench as they are, and identification hunks with the grade's own values in place of release 1.4's.
 
 Release 2.0: the 1 GHz grade
 ----------------------------
@@ -627,7 +632,7 @@ Clocks and crossings. Every crossing is bounded to one ``core_clk`` period, now 
 Port budgets
 ============
 
-Port delays count from the mean clock arrival at the registers, so the insertion delay of the tree drops out. Every link input but ``rpt_ready`` is captured by a flop and every link output leaves a flop, so each budget covers a single port buffer, the wire and the flop. ``rpt_ready`` reaches the formatter's queue and output register and, through the transfer, the register file's counters, so its budget also covers that logic.
+Port delays count from the mean clock arrival at the registers, so the insertion delay of the tree drops out. Every link input but ``rpt_ready`` is captured by a flop and every link output leaves a flop, so each budget covers a single port buffer, the wire and the flop. ``rpt_ready`` reaches the formatter's queue and output register and, through the transfer, the register file's counters, so its budget also covers that logic. ``cli_valid`` reaches the client link's ready register through its transfer, and in release 1.4 ``cli_data[127:125]`` reach it and the second-due register through the type decode and two ``AO32`` gates.
 
 .. list-table::
    :header-rows: 1

@@ -20,12 +20,13 @@ diff -ruN a/rtl/link_skid.sv b/rtl/link_skid.sv
    logic             push;
    logic             pop;
    logic             main_load;
-@@ -48,13 +53,20 @@
+@@ -48,13 +53,21 @@
        count_next = count - 2'd1;
    end
  
-+  // Hold never falls between the two beats of an event, or a BIST run would
-+  // forget the orders between them and the second beat would meet a stale first.
++  // Neither the BIST hold nor the stream enable falls between the two beats of
++  // an event, or a BIST run would forget the orders between them and the second
++  // beat would meet a stale first.
 +  assign second_due_next = PAIRED & (push ? !second_due_q & (in_data[WIDTH-1:WIDTH-3] == 3'd2) : second_due_q);
 +  assign held = hold & !second_due_next;
 +
@@ -37,7 +38,7 @@ diff -ruN a/rtl/link_skid.sv b/rtl/link_skid.sv
      end else begin
        count <= count_next;
 -      ready_q <= enable & !hold & !init_busy & (count_next != 2'd2);
-+      ready_q <= enable & !held & !init_busy & (count_next != 2'd2);
++      ready_q <= (enable | second_due_next) & !held & !init_busy & (count_next != 2'd2);
 +      second_due_q <= second_due_next;
      end
    end

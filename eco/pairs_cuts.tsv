@@ -1,5 +1,6 @@
 pin	net	new_net	reason
 _081956_/A	_045433_	eco_pairs_open	client link ready: the BIST hold waits for a due second beat
+_081956_/B	net7065	eco_pairs_enable	client link ready: the stream enable waits for a due second beat
 _053501_/A	_007721_	eco_pairs_start_seen_n	BIST sequencer: a cleared start is seen in the drain only once it is complete
 _068315_/B1	_007721_	eco_pairs_start_seen_n	BIST sequencer: a cleared start is seen in the drain only once it is complete
 _068315_/B2	_007721_	eco_pairs_start_seen_n	BIST sequencer: a cleared start is seen in the drain only once it is complete

@@ -11,6 +11,8 @@ clknet_leaf_226_net8689
 eco_pairs_due_held
 eco_pairs_due_n
 eco_pairs_due_next
+eco_pairs_enable
+eco_pairs_enable_n
 eco_pairs_open
 eco_pairs_settled
 eco_pairs_settled_n
@@ -29,6 +31,7 @@ net5541
 net619
 net6654
 net6748
+net7065
 net8204
 net8593
 spare_g16_lo

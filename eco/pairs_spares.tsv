@@ -11,3 +11,5 @@ spare_g26_dff_scan	u_mbist.settled_q, on chain 5	CLK=clknet_leaf_226_net8689 D=e
 spare_g26_nor2	settled_q with the count at 0	A=eco_pairs_settled_n B=_031833_	Y=eco_pairs_settled
 spare_g26_inv_x1	BIST start as synchronized	A=_007721_	Y=eco_pairs_start
 spare_g26_aoi22	BIST start as the sequencer sees it, low	A1=_016920_ A2=_031806_ B1=eco_pairs_start B2=eco_pairs_start	Y=eco_pairs_start_seen_n
+spare_g27_aoi22	client link enable or a due second beat, low	A1=eco_pairs_due_next A2=net8204 B1=net7065 B2=net7065	Y=eco_pairs_enable_n
+spare_g27_inv_x1	client link enable or a due second beat	A=eco_pairs_enable_n	Y=eco_pairs_enable

@@ -380,10 +380,12 @@ if arguments.chains:
         elements = [element["name"].replace("\\", "") for chain in chains for element in chain["elements"]]
     except (OSError, ValueError, KeyError, TypeError) as error:
         give_up(f"cannot read the chains {arguments.chains}: {error!r}")
-    stitched = [name for name in elements if name.startswith(prefix)]
+    # a spare flop that a fix takes may join a chain, and every other spare stays off
+    stitched = [name for name in elements if name.startswith(prefix) and name not in in_use]
+    joined = sorted(name for name in elements if name in in_use)
     check(bool(elements) and not stitched,
           f"chains: none of the {len(elements)} elements of {len(chains)} chains in {arguments.chains} "
-          f"is a spare{found(stitched)}")
+          f"is a spare{' but the spares in use ' + ', '.join(joined) if joined else ''}{found(stitched)}")
 else:
     print("note  chains not checked: no --chains given")
 

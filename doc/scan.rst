@@ -298,6 +298,11 @@ Release 1.3
 
 Release 1.3 keeps release 1.2's chains. Its procedure is written from the patched copy's ports (``--design``), so ``ring_node_select`` joins the functional inputs that the tester holds at 0 in shift, and it is free in capture like the other functional inputs. On the chip each instance's select is tied, so the chip's patterns must hold every instance's select at its own tie value in shift and capture. The select's port buffer and the select input of its address gate are then fixed at that value, and a fault stuck at it (six an instance) cannot be tested. No pattern generator was run on this block, so the coverage of the address compare has not been measured.
 
+Release 1.4
+===========
+
+Release 1.4 keeps release 1.3's chains and adds two registers of its fix, each a spare scan flop stitched by the metal change into the nearest chain hop on its own ``core_clk`` leaf: ``u_client_link.second_due_q`` (``spare_g27_dff_scan``) after ``u_exchange_pipe.freed_slot[2]`` on chain 6, and ``u_mbist.settled_q`` (``spare_g26_dff_scan``) after ``u_client_index.late_slot_q[8]`` on chain 5. Each takes ``SI`` from the previous flop's ``QN`` and drives the next flop's ``SI`` from its own, and its ``SE`` from the hop's scan enable net. Chains 5 and 6 then hold 623 and 626 flops and the 16 chains 623 to 628, within 1%. ``eco/pairs_chain.py`` writes the chain description from release 1.3's with the two flops added, and lists the other 140 spare flops, which stay off the chains, for the scan exemption. The procedure and STIL file are written again from that description, so release 1.3's patterns do not apply to release 1.4.
+
 Release 2.0
 ===========
 

@@ -154,3 +154,21 @@ pairs-bench: pairs-src ring-src 1g-src
 	-$(SIM) --top pairs_tb -f $(PAIRS_BENCH)/2.0.f +period_ns=1 > $(PAIRS_BENCH)/2.0.log 2>&1
 	@echo "release 2.0: $$(grep -c '^BENCH ERROR' $(PAIRS_BENCH)/2.0.log) errors, $$(grep '^BENCH' $(PAIRS_BENCH)/2.0.log | tail -1)"
 	@echo "pairs-bench: PASS, the directed bench fails on release 1.3's rtl and passes on release 1.4's"
+
+# The bench's own seed sweep on releases 1.3 and 1.4, every test at 1.176 ns.
+# It is a measurement for the run record: any failing run makes the script
+# exit 1, and every failure is listed by kind in sweep.out.
+pairs-sweep: ring-src pairs-src
+	-python3 scripts/bench_sweep.py 1.3=signoff/ost_ring.toml 1.4=signoff/ost_pairs.toml --seeds 1-30 --jobs 6 \
+	  --timeout 60 --out $(PAIRS_DIR)/sweep
+	cat $(PAIRS_DIR)/sweep/sweep.out
+
+# the changed nets between the BIST sequencer and the client link, the other
+# wires left out
+PAIRS_PICTURE_AREA = 80 25 145 85
+pairs-picture:
+	@mkdir -p $(PAIRS_DIR)/reports
+	DEF=$(PAIRS_PNR)/final.def PICTURE=$(abspath $(PAIRS_DIR))/reports/nets.png PICTURE_AREA="$(PAIRS_PICTURE_AREA)" \
+	  PICTURE_NETS=$(PAIRS_PNR)/pairs_nets.txt PICTURE_PIXELS=600 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(PAIRS_DIR)/reports/nets.log 2>&1 \
+	  || { tail -5 $(PAIRS_DIR)/reports/nets.log; exit 1; }

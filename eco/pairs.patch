@@ -224,7 +224,7 @@ diff -ruN a/tb/ost_tb.sv b/tb/ost_tb.sv
 diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 --- a/tb/pairs_tb.sv
 +++ b/tb/pairs_tb.sv
-@@ -0,0 +1,711 @@
+@@ -0,0 +1,965 @@
 +`timescale 1ns/1ps
 +
 +module pairs_tb;
@@ -232,7 +232,12 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +  `include "ost_model.svh"
 +
 +  localparam real TCK_HALF = 20.0;
-+  localparam longint WATCHDOG_CYCLES = 90000;
++  localparam longint WATCHDOG_CYCLES = 120000;
++  localparam longint GROUP_MARCH_CYCLES = 5120;
++  localparam longint INIT_CYCLES = 256;
++  localparam logic [7:0] NODE = 8'h2A;
++  localparam logic [4:0] R_CONTROL = 1;
++  localparam logic [4:0] R_STATUS = 2;
 +
 +  // clocks and resets
 +  real core_period = 1.176;
@@ -255,6 +260,8 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +  logic [127:0] rpt_data;
 +  logic md_out_valid;
 +  logic [255:0] md_out_data;
++  logic ring_in_valid = 1'b0;
++  logic [47:0] ring_in_data = '0;
 +  logic ring_out_valid;
 +  logic [47:0] ring_out_data;
 +  logic tms = 1'b1;
@@ -280,8 +287,8 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +    .md_out_data(md_out_data),
 +    .ring_clk(ring_clk),
 +    .ring_rst_n(ring_rst_n),
-+    .ring_in_valid(1'b0),
-+    .ring_in_data(48'd0),
++    .ring_in_valid(ring_in_valid),
++    .ring_in_data(ring_in_data),
 +    .ring_out_valid(ring_out_valid),
 +    .ring_out_data(ring_out_data),
 +    .ring_node_select(2'b00),
@@ -339,6 +346,7 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +  typedef struct {
 +    logic [127:0] first;
 +    logic [127:0] second;
++    int beats;
 +  } client_event_t;
 +
 +  // link traffic
@@ -361,6 +369,14 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +  bit rpt_held = 1'b0;
 +  logic [127:0] rpt_last = '0;
 +  logic [63:0] last_client_report = '0;
++  longint replace_report_cycle = -1;
++  longint beat_taken = -1;
++
++  // A full skid buffer may hold cli_ready low with a second beat due. It can fill only at a
++  // transfer that leaves two beats unreported, and once cli_ready rises it has popped.
++  int unreported_beats = 0;
++  bit skid_may_be_full = 1'b0;
++  longint skid_low_cycles = 0;
 +
 +  // BIST run seen at the ports: armed by a start write, closed while exc_ready is low
 +  bit run_armed = 1'b0;
@@ -408,11 +424,13 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +    reports++;
 +    if (client_stream) begin
 +      last_client_report = seen;
++      if (seen[63:60] == REPLACE_SENT) replace_report_cycle = cycle;
 +      if (client_flight.size() == 0) begin
 +        fail($sformatf("report %016h with no client event outstanding", seen));
 +        return;
 +      end
 +      client_event = client_flight.pop_front();
++      unreported_beats -= client_event.beats;
 +      sequence_before = model.sequence_counter;
 +      occupancy_before = model.occupancy_max;
 +      expected = model.apply_client(client_event.first, client_event.second);
@@ -450,6 +468,9 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +      beat = client_beats.pop_front();
 +      last = client_ends.pop_front();
 +      void'(client_at.pop_front());
++      beat_taken = cycle;
++      unreported_beats++;
++      if (unreported_beats >= 2) skid_may_be_full = 1'b1;
 +      if (!last) begin
 +        first_beat = beat;
 +        have_first = 1'b1;
@@ -460,6 +481,7 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +          fail("cli_ready still high in the cycle after a second beat taken in a BIST run");
 +        client_event.first = have_first ? first_beat : beat;
 +        client_event.second = beat;
++        client_event.beats = have_first ? 2 : 1;
 +        client_flight.push_back(client_event);
 +        if (have_first) second_taken = cycle;
 +        have_first = 1'b0;
@@ -477,6 +499,8 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +        exchange_flight.delete();
 +        model.model_reset();
 +      end
++      unreported_beats = 0;
++      skid_may_be_full = 1'b0;
 +      in_core_reset = 1'b1;
 +      rpt_held = 1'b0;
 +    end else if (judge) begin
@@ -499,10 +523,14 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +      if (watch_fall && fall_cycle < 0 && cli_ready === 1'b0) fall_cycle = cycle;
 +
 +      // the client link stays open for a due second beat, and shut otherwise in a run
-+      if (have_first && cli_ready !== 1'b1 && !due_reported) begin
-+        fail("cli_ready low with a second beat due");
-+        due_reported = 1'b1;
++      if (have_first && cli_ready !== 1'b1) begin
++        if (skid_may_be_full) skid_low_cycles++;
++        else if (!due_reported) begin
++          fail("cli_ready low with a second beat due and the skid buffer not full");
++          due_reported = 1'b1;
++        end
 +      end
++      if (cli_ready === 1'b1) skid_may_be_full = 1'b0;
 +      if (run_closed && !have_first && cli_ready === 1'b1 && !run_open_reported) begin
 +        fail("cli_ready high in a BIST run with no second beat due");
 +        run_open_reported = 1'b1;
@@ -599,6 +627,48 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +    @(posedge core_clk);
 +    #(core_period * 0.25);
 +    origin = cycle;
++  endtask
++
++  // register ring
++
++  logic [47:0] ring_response = '0;
++  bit ring_answered = 1'b0;
++
++  always @(negedge ring_clk)
++    if (ring_rst_n && ring_out_valid === 1'b1 && ring_out_data[47:40] == NODE && ring_out_data[38]) begin
++      ring_response = ring_out_data;
++      ring_answered = 1'b1;
++    end
++
++  task automatic ring_access(input bit write, input logic [4:0] number, input logic [31:0] value,
++                             output logic [31:0] result);
++    logic [47:0] request;
++    request = {NODE, write, 2'b00, number, value};
++    ring_answered = 1'b0;
++    @(negedge ring_clk);
++    ring_in_valid = 1'b1;
++    ring_in_data = request;
++    @(negedge ring_clk);
++    ring_in_valid = 1'b0;
++    ring_in_data = '0;
++    repeat (16) begin
++      if (ring_answered) break;
++      @(negedge ring_clk);
++    end
++    result = 'x;
++    if (!ring_answered) fail($sformatf("no ring response to %012h", request));
++    else if (ring_response[39:32] != {write, 2'b10, number} || (write && ring_response[31:0] != value))
++      fail($sformatf("ring response %012h to request %012h", ring_response, request));
++    else result = ring_response[31:0];
++  endtask
++
++  task automatic read_register(input logic [4:0] number, output logic [31:0] value);
++    ring_access(1'b0, number, 32'h0, value);
++  endtask
++
++  task automatic write_register(input logic [4:0] number, input logic [31:0] value);
++    logic [31:0] result;
++    ring_access(1'b1, number, value, result);
 +  endtask
 +
 +  // test steps
@@ -905,6 +975,184 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +    expect_client_kind(REPLACE_SENT, "cancel-replace sent again after a core reset");
 +  endtask
 +
++  // the pair's report must leave before a group's March and the initialisation that follow it
++  task automatic expect_pair_before_march(input string what);
++    if (replace_report_cycle < 0 || replace_report_cycle >= run_end_cycle)
++      fail($sformatf("%s: the pair's report did not leave before the links reopened", what));
++    else if (run_end_cycle - replace_report_cycle < GROUP_MARCH_CYCLES + INIT_CYCLES)
++      fail($sformatf("%s: the pair's report left %0d cycles before the reopen, inside the March", what,
++                     run_end_cycle - replace_report_cycle));
++  endtask
++
++  // Client stream enable cleared with a second beat due and a run started. The enable is set
++  // again in the drain before the second beat is offered, or left clear until after the run.
++  task automatic enable_cleared(input bit set_in_drain);
++    logic [63:0] original;
++    logic [63:0] replacement;
++    longint start_cycle;
++    string what;
++    what = set_in_drain ? "enable set again in the drain" : "enable clear at the second beat";
++    original = fresh_client_id();
++    replacement = fresh_client_id();
++    make_live(original);
++    push_client_at(0, first_of_replace(original), 1'b0);
++    wait_first_taken();
++    write_register(R_CONTROL, 32'h2);
++    wait_cycles(20);
++    bist_write(1'b1, 13'h000F);
++    start_cycle = update_cycle;
++    if (set_in_drain) write_register(R_CONTROL, 32'h3);
++    replace_report_cycle = -1;
++    push_client_at(cycle + 100, new_beat(replacement, 20'd27), 1'b1);
++    wait_second_taken();
++    wait_run_end();
++
++    // with the enable still clear the client link stays shut after the reopen
++    if (!set_in_drain) begin
++      wait_cycles(40);
++      if (cli_ready !== 1'b0) fail($sformatf("%s: cli_ready high after the reopen with the enable clear", what));
++      write_register(R_CONTROL, 32'h3);
++      wait_open();
++    end
++    settle();
++    expect_client_kind(REPLACE_SENT, what);
++    expect_pair_before_march(what);
++    bist_write(1'b0, 13'h0000);
++    probe_forgotten(original, replacement);
++    $display("%s: second beat %0d cycles after Update-DR, its report %0d cycles before the reopen", what,
++             second_taken - start_cycle, run_end_cycle - replace_report_cycle);
++  endtask
++
++  // enable set again only in the March elements, with no pair due and a new order waiting
++  task automatic enable_set_in_march();
++    logic [63:0] key;
++    logic [31:0] status;
++    longint start_cycle;
++    key = fresh_client_id();
++    write_register(R_CONTROL, 32'h2);
++    bist_write(1'b1, 13'h000F);
++    start_cycle = update_cycle;
++    wait_cycles(800);
++    write_register(R_CONTROL, 32'h3);
++    read_register(R_STATUS, status);
++    if (status[3:0] !== 4'b0010) fail($sformatf("enable set in March: STATUS reads %08h", status));
++    push_client_at(0, new_beat(key, 20'd29), 1'b1);
++    wait_run_end();
++    settle();
++    if (beat_taken <= run_end_cycle)
++      fail($sformatf("enable set in March: new order taken at cycle %0d, links reopened at %0d", beat_taken,
++                     run_end_cycle));
++    expect_client_kind(ACCEPTED, "new order offered in March");
++    bist_write(1'b0, 13'h0000);
++    $display("enable set in March: links reopened %0d cycles after Update-DR", run_end_cycle - start_cycle);
++  endtask
++
++  int link_capacity = 0;
++
++  // new orders that an idle block takes with the report link stalled, skid buffer included
++  task automatic measure_link_capacity();
++    int low_cycles;
++    rpt_stall = 1'b1;
++    for (int index = 0; index < 48; index++) push_client_at(0, new_beat(fresh_client_id(), 20'd5), 1'b1);
++    low_cycles = 0;
++    link_capacity = 0;
++    for (int index = 0; index < 2000 && low_cycles < 50; index++) begin
++      @(negedge core_clk);
++      if (cli_transfer) link_capacity++;
++      low_cycles = (cli_ready === 1'b0) ? low_cycles + 1 : 0;
++    end
++    if (low_cycles < 50 || client_beats.size() == 0) stop("stalled report link never filled the client link");
++    link_capacity = 48 - client_beats.size();
++    rpt_stall = 1'b0;
++    settle();
++    $display("link capacity: %0d new orders taken with the report link stalled", link_capacity);
++  endtask
++
++  // The skid buffer and the pipeline filled behind a stalled report link, the first beat of a
++  // cancel-replace taken last, then a run started with its second beat offered.
++  task automatic skid_full_pair();
++    logic [63:0] original;
++    logic [63:0] replacement;
++    longint low_before;
++    original = fresh_client_id();
++    replacement = fresh_client_id();
++    make_live(original);
++    rpt_stall = 1'b1;
++    low_before = skid_low_cycles;
++    for (int index = 0; index < link_capacity - 1; index++)
++      push_client_at(0, new_beat(fresh_client_id(), 20'd6), 1'b1);
++    push_client_at(0, first_of_replace(original), 1'b0);
++    wait_first_taken();
++    wait_cycles(2);
++    if (cli_ready !== 1'b0) fail("full skid buffer: cli_ready high after the first beat was taken last");
++    bist_write(1'b1, 13'h000F);
++    replace_report_cycle = -1;
++    push_client_at(0, new_beat(replacement, 20'd31), 1'b1);
++    wait_cycles(300);
++    if (!have_first) fail("full skid buffer: second beat taken with the report link stalled");
++    if (!run_closed) fail("full skid buffer: exc_ready high 300 cycles after the start");
++    rpt_stall = 1'b0;
++    wait_second_taken();
++    wait_run_end();
++    settle();
++    expect_client_kind(REPLACE_SENT, "full skid buffer");
++    if (skid_low_cycles == low_before) fail("full skid buffer: cli_ready never low with the second beat due");
++    expect_pair_before_march("full skid buffer");
++    bist_write(1'b0, 13'h0000);
++    probe_forgotten(original, replacement);
++    $display("full skid buffer: cli_ready low %0d cycles with the second beat due, report %0d cycles before the reopen",
++             skid_low_cycles - low_before, run_end_cycle - replace_report_cycle);
++  endtask
++
++  // trst_n pulsed in a drain held by a stalled report link; only a core reset ends the run
++  task automatic tap_reset_held_drain();
++    logic [63:0] original;
++    logic [63:0] replacement;
++    logic [63:0] captured;
++    logic [12:0] done;
++    logic [12:0] failed;
++    logic running;
++    logic sample;
++    longint release_cycle;
++    original = fresh_client_id();
++    replacement = fresh_client_id();
++    make_live(original);
++    rpt_stall = 1'b1;
++    push_client_at(0, first_of_replace(original), 1'b0);
++    push_client_at(0, new_beat(replacement, 20'd33), 1'b1);
++    wait_second_taken();
++    bist_write(1'b1, 13'h000F);
++    wait_cycles(50);
++    if (!run_closed) fail("held drain: links still open 50 cycles after the start");
++    #3;
++    trst_n = 1'b0;
++    tap_cycle(1'b1, 1'b0, sample);
++    trst_n = 1'b1;
++    tap_cycle(1'b0, 1'b0, sample);
++    tap_instruction(4'b0010);
++    tap_scan(1'b0, 14, 64'd0, captured);
++    if (captured[13:0] !== 14'd0) fail($sformatf("held drain: BIST_CTRL reads %04h after trst_n", captured[13:0]));
++    wait_cycles(300);
++    bist_status(done, failed, running);
++    if (running !== 1'b1 || done !== 0)
++      fail($sformatf("held drain: BIST done %04h, running %0d after trst_n", done, running));
++    if (exc_ready !== 1'b0 || cli_ready !== 1'b0) fail("held drain: links reopened with the report link stalled");
++    if (rpt_valid !== 1'b1 || client_flight.size() == 0) fail("held drain: no report waiting for the pair");
++
++    // the waiting report is dropped and the model forgets every order
++    pulse_core_reset(6);
++    rpt_stall = 1'b0;
++    release_cycle = cycle;
++    wait_open();
++    wait_cycles(1);
++    if (cycle - release_cycle <= INIT_CYCLES)
++      fail($sformatf("held drain: links opened %0d cycles after the core reset", cycle - release_cycle));
++    if (run_armed) fail("held drain: the run did not end at the reopen after the core reset");
++    expect_aborted("core reset after trst_n in a held drain");
++    probe_forgotten(original, replacement);
++    $display("held drain: links opened %0d cycles after the core reset", run_end_cycle - release_cycle);
++  endtask
++
 +  initial begin
 +    logic sample;
 +    model.model_reset();
@@ -932,6 +1180,12 @@ diff -ruN a/tb/pairs_tb.sv b/tb/pairs_tb.sv
 +    abort_in_drain(1'b1);
 +    abort_in_march();
 +    core_reset_between();
++    enable_cleared(1'b1);
++    enable_cleared(1'b0);
++    enable_set_in_march();
++    measure_link_capacity();
++    skid_full_pair();
++    tap_reset_held_drain();
 +    finish_bench();
 +  end
 +

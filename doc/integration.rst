@@ -339,7 +339,7 @@ Release 1.4 is release 1.3 changed in the metal layers alone, so that a cancel-r
      - 0x20057001 (version 2)
      - 0x30057001 (version 3)
 
-Two spare scan flops join the chains, one on chain 5 and one on chain 6, so release 1.4 has its own chain description, scan procedure and STIL file (``ost_scan.json``, ``ost_scan.stil``), and patterns of release 1.3 do not apply to it. Its ``ost_bist.svf`` holds release 1.3's 16 tests with the IDCODE test against 0x30057001, and its spare list marks the 21 spares in use.
+Two spare scan flops join the chains, one on chain 5 and one on chain 6, so release 1.4 has its own chain description, scan procedure and STIL file (``ost_scan.json``, ``ost_scan.stil``), and patterns of release 1.3 do not apply to it. Its ``ost_bist.svf`` holds release 1.3's 16 tests with the IDCODE test against 0x30057001, and its spare list marks the 23 spares in use (nine of release 1.3 and 14 of release 1.4).
 
 Software may start and abort BIST while cancel-replaces are being sent, and may clear the client stream enable between the two beats: release 1.4 takes the second beat first. Note that an abort in the drain, by the start bit or by ``trst_n``, waits until the drain completes, so a missing second beat or ``rpt_ready`` held low keeps the block in the drain until a core reset. A start bit cleared and set again before the drain completes is never seen, and the run goes on with the mask that it started with. The March begins one cycle later than in release 1.3.
 

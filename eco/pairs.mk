@@ -160,8 +160,8 @@ pairs-bench: pairs-src ring-src 1g-src
 # exit 1, and every failure is listed by kind in sweep.out.
 pairs-sweep: ring-src pairs-src
 	-python3 scripts/bench_sweep.py 1.3=signoff/ost_ring.toml 1.4=signoff/ost_pairs.toml --seeds 1-30 --jobs 6 \
-	  --timeout 60 --out $(PAIRS_DIR)/sweep
-	cat $(PAIRS_DIR)/sweep/sweep.out
+	  --timeout 60 --out $(PAIRS_DIR)/sweep > $(PAIRS_DIR)/sweep.out 2>&1
+	grep '^bench-sweep: \|^    [0-9]' $(PAIRS_DIR)/sweep.out
 
 # the changed nets between the BIST sequencer and the client link, the other
 # wires left out

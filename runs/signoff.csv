@@ -31,6 +31,22 @@ ost_1g,setup_slack_ns,0.019994
 ost_1g,synth_cells,47826
 ost_1g,timed_endpoints,88246
 ost_1g,wire_length_um,641593
+ost_pairs,bench_bist_cycles,10298
+ost_pairs,bench_events_per_cycle,1.515
+ost_pairs,bench_fill_latency_cycles,7
+ost_pairs,cell_area_um2,9078.51
+ost_pairs,core_area_um2,36724.3
+ost_pairs,die_area_um2,38446.8
+ost_pairs,excepted_endpoints,15860
+ost_pairs,exceptions,38
+ost_pairs,hold_slack_ns,0.012176
+ost_pairs,max_delays_ns,56.176
+ost_pairs,period_ns,1.176
+ost_pairs,power_mw,90.9554
+ost_pairs,setup_slack_ns,0.048302
+ost_pairs,synth_cells,47442
+ost_pairs,timed_endpoints,88574
+ost_pairs,wire_length_um,633230
 ost_ring,bench_bist_cycles,10298
 ost_ring,bench_events_per_cycle,1.515
 ost_ring,bench_fill_latency_cycles,7

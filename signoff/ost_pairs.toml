@@ -33,10 +33,10 @@ inc = ["build/pairs/src/tb"]
 start = "build/ring/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["clknet_leaf_226_net8689"]
-reason = "release 1.4's two spare flops, second_due_q and settled_q, join core_clk leaf 226, whose net is routed again with them"
+except = ["spare_g26_dff_scan", "spare_g27_dff_scan"]
+reason = "release 1.4's two spare flops, settled_q and second_due_q, leave their ties for core_clk leaf 226 (clkbuf_leaf_226_net8689), the one clock net that is routed again"
 
-# the plan's 38 nets: 12 new and 26 whose pins changed, and no other
+# the plan's 41 nets: 14 new and 27 whose pins changed, and no other
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -55,7 +55,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 38
+max = 41
 
 # own checks of release 1.4, each seen to fail on a planted fault
 [[fault]]

@@ -247,17 +247,17 @@ The plan of release 1.4 (*Jewelwing-OST plan*, Release 1.4: cancel-replace acros
      - The client stream enable splits a pair. A first beat is taken, ``CONTROL`` is written to 0x2, a run starts. The link counts as idle with the second beat due, so the drain completes and the run forgets. With the enable set again during the March, ``held`` no longer keeps the link shut and a beat is taken while the macros are under test (beat at cycle 2560 with group A selected). Release 2.0 carries the same fault.
      - serious
      - The link takes a due second beat whatever the enable (``ready_q <= (enable | second_due_next) & ...``), one more spare ``AO32`` on the ready register's enable input. The interface document states it.
-     - @R1@
+     - the directed bench's two enable cases (``pairs_tb``, run 016): pass on release 1.4, the report leaves 5,388 cycles before the reopen; release 1.3 never takes the second beat with the enable low
    * - R2
      - The interface's second case said ``cli_ready`` stays high until the second beat is taken. With reports stalled and 14 orders ahead of the first beat, the skid buffer is full and ``cli_ready`` is low from cycle 744 to 1594 while a second beat is due. The pair still completes before the March.
      - minor
      - The row now says that the run does not lower ``cli_ready`` while a second beat is due and that a full skid buffer still can.
-     - @R2@
+     - the directed bench's full skid case: ``cli_ready`` low for 952 cycles with a second beat due, and the pair completes before the March elements
    * - R3
      - With reports stalled, a run started and ``trst_n`` pulsed in the drain, the run is still in the drain 22,000 cycles later, with both links shut. Release 1.3 aborts in 14 cycles. Only a core reset ends it.
      - minor
      - None in the RTL, since the abort must wait for the pair. The interface's ``trst_n`` row and the cancel-replace section state that an abort in the drain waits for the drain, and that only a core reset ends a drain held by a missing second beat or by ``rpt_ready`` low.
-     - @R3@
+     - the directed bench's ``trst_n`` case: the run still shows running 300 cycles after the pulse, and a core reset ends it
    * - R4
      - The plan gave the idle flag's arrival as 986 ps after the clock edge and the settled flag's ``D`` +377.1 ps of slack, which cannot both hold within 1.176 ns.
      - minor
@@ -277,7 +277,7 @@ The plan of release 1.4 (*Jewelwing-OST plan*, Release 1.4: cancel-replace acros
      - The port budgets said every link input but ``rpt_ready`` is captured by a flop. ``cli_data[127:125]`` now reach ``ready_q`` and ``second_due_q`` through the type decode and two ``AO32`` gates.
      - minor
      - The plan names these inputs and their logic.
-     - @R7@
+     - the flow on run 016's layout: ``cli_valid`` into ``ready_q`` +123.9 ps and ``cli_data[127:125]`` +171.7 ps at SS
    * - R8
      - The fourth case said a start set again after the drain completes starts a new run with the links closed throughout. That holds only while the records are being initialised after the abort. Set after the links reopen, it starts an ordinary run and events are taken between the two runs.
      - minor

@@ -171,9 +171,20 @@ over the core without fill.
      - 0
      - 21,305 (58%)
      - ``ost_1g``: whole run passes every check but the planted fault's, then faults alone pass (+20.0 / +13.1 ps); release run at 1be8de1 in a clean checkout SIGNOFF PASS, all three faults caught; whole run with ``--record`` there SIGNOFF PASS
+   * - `016 <016-release-1.4.rst>`_
+     - b499a73, sign-off configuration at c642ab5
+     - release 1.4, a cancel-replace whole across BIST, in the metal of run 013's routed database to GDS, and from a clean checkout
+     - +31.5
+     - 0
+     - +27.4 / +10.6
+     - 0
+     - 0
+     - 21,204 (58%)
+     - ``ost_pairs``: whole run with ``--record`` passes every check but frozen and goals, failed on the configuration alone, then both alone pass (+48.3 / +12.2 ps); release run at c642ab5 in a clean checkout SIGNOFF PASS, 31 passed, both faults caught, record 18 of 18
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.
 Run 012's figure comes from the incremental global route of its 142 tie nets, run 013's from the
 global route of its 26 nets with every other net held, and run 011 reported none. Run 015's global
-route had 62 edges over the reserve and none over the capacity.
+route had 62 edges over the reserve and none over the capacity, and run 016's figure comes from the global
+route of its 41 nets with every other net held.

@@ -259,8 +259,13 @@ A clean checkout beside the lock was cloned at a39bdec with an empty build folde
 
 CI in a fresh clone at c642ab5 with an empty ``HOME``, beside the release run: ``ci: 16 passed, 0 failed`` in about 26 minutes (18:38 to 19:04), over its aim of 20 minutes because five function checks now run side by side with a whole sign-off.
 
+In the same clean checkout, at fb8084e, the whole sign-offs of releases 1.3, 1.2 and 1.1 on their layouts rebuilt there passed, each with its planted faults caught and its record 18 of 18, one after another after the release run::
+
+    SIGNOFF PASS ost_ring: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ost_spare: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ost_tap: 31 passed; not applicable: antenna, rebuilt, levels
 
 Not run
 =======
 
-Whole sign-offs of ``signoff/ost_ring.toml``, ``ost_spare.toml``, ``ost_tap.toml``, ``ost.toml`` and ``ost_1g.toml`` were not run again in this session. Their layouts and netlists were rebuilt in the clean checkout and compared byte for byte with the working tree's (above), and their bench checks were run again because the bench changed. A pattern generator on the scan procedure, capture simulation, the typical corner in the hand-off views and any check of the fakeram views beyond their typical corner were not run, so SRAM timing and all power and drop figures are estimates.
+Whole sign-offs of ``signoff/ost.toml`` and ``ost_1g.toml`` were not run again in this session. Their layouts and netlists were rebuilt in the clean checkout and compared byte for byte with the working tree's (above), and the checks that read the changed bench (bench, coverage, mutants and gate-level runs) were run again on them. A pattern generator on the scan procedure, capture simulation, the typical corner in the hand-off views and any check of the fakeram views beyond their typical corner were not run, so SRAM timing and all power and drop figures are estimates.

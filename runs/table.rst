@@ -180,7 +180,7 @@ over the core without fill.
      - 0
      - 0
      - 21,204 (58%)
-     - ``ost_pairs``: whole run with ``--record`` passes every check but frozen and goals, failed on the configuration alone, then both alone pass (+48.3 / +12.2 ps); release run at c642ab5 in a clean checkout SIGNOFF PASS, 31 passed, both faults caught, record 18 of 18
+     - ``ost_pairs``: whole run with ``--record`` passes every check but frozen and goals, failed on the configuration alone, then both alone pass (+48.3 / +12.2 ps); release run at c642ab5 in a clean checkout SIGNOFF PASS, 31 passed, both faults caught, record 18 of 18; whole runs of ``ost_ring``, ``ost_spare`` and ``ost_tap`` there SIGNOFF PASS
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.

@@ -155,7 +155,7 @@ check-floorplan:
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
 include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk eco/pairs.mk tools/pairs.mk
-include grade/grade.mk tools/grade.mk
+include grade/grade.mk tools/grade.mk grade/pairs_1g.mk tools/pairs_1g.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \

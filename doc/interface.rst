@@ -534,13 +534,13 @@ The registers are 32 bits wide, in the core domain. Writes to read-only register
    * - 0
      - ``ID``
      - read
-     - 0x4F535401, 0x4F535402 from release 1.3, 0x4F535403 in release 1.4
+     - 0x4F535401, 0x4F535402 from release 1.3 (release 2.0 too), 0x4F535403 in release 1.4, 0x4F535412 in release 2.1
      - block identifier: bits 31:8 "OST" in ASCII, bits 7:0 the revision
    * - 1
      - ``CONTROL``
      - read, write
      - 0x3
-     - bit 0 client stream enable, bit 1 exchange stream enable; while an enable is 0 the stream's ready is low, except that release 1.4 still takes a due second beat of a cancel-replace
+     - bit 0 client stream enable, bit 1 exchange stream enable; while an enable is 0 the stream's ready is low, except that releases 1.4 and 2.1 still take a due second beat of a cancel-replace
    * - 2
      - ``STATUS``
      - read
@@ -597,7 +597,7 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register. Capture-IR loa
      - data register
    * - ``IDCODE``
      - 0b0001 (selected in Test-Logic-Reset)
-     - 32 bits, 0x10057001, 0x20057001 from release 1.3 (version field, bits 31:28, 2) and 0x30057001 in release 1.4 (version 3)
+     - 32 bits, 0x10057001, 0x20057001 from release 1.3 (version field, bits 31:28, 2; release 2.0 too), 0x30057001 in release 1.4 (version 3) and 0xA0057001 in release 2.1 (version 10)
    * - ``BIST_CTRL``
      - 0b0010
      - 14 bits: bit 13 start, bits 12:0 macro mask; Capture-DR loads the current values, Update-DR writes them
@@ -657,12 +657,12 @@ The 13 macros are numbered as below. Group A runs first, then group B, each macr
      - record banks 0 to 3 (256 x 128)
      - B
 
-A run starts when the start bit is written from 0 to 1. The core then stops accepting events (in releases 2.0 and 1.4, after the second beat of a cancel-replace whose first beat it has taken), lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). The run takes 10,240 cycles for both groups, plus the drain and about 30 cycles of overhead; a group with no selected macro is skipped. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. Done and fail bits stay until the start bit is written to 0, which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. In release 1.4 a clear of the start bit in the drain is seen only when the drain is complete, so the run then ends as an abort with the core idle. The mask must not change while the start bit is 1.
+A run starts when the start bit is written from 0 to 1. The core then stops accepting events (in releases 2.0, 1.4 and 2.1, after the second beat of a cancel-replace whose first beat it has taken), lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). The run takes 10,240 cycles for both groups, plus the drain and about 30 cycles of overhead; a group with no selected macro is skipped. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. Done and fail bits stay until the start bit is written to 0, which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. In releases 1.4 and 2.1 a clear of the start bit in the drain is seen only when the drain is complete, so the run then ends as an abort with the core idle. The mask must not change while the start bit is 1.
 
 Cancel-replace across a BIST run
 --------------------------------
 
-The two beats of a cancel-replace always fall on the same side of the forgetting that ends a BIST run, finished or aborted. In release 1.4 the client link takes a due second beat whatever the run's state, and the block forgets only when the core is idle, so the pair either completes before the orders are forgotten or is sent after the links reopen. A second beat is due from the cycle in which the link takes a first beat (a beat of type 2 that is not itself a second beat) until the cycle in which it takes the next beat. The cases below are release 1.4's.
+The two beats of a cancel-replace always fall on the same side of the forgetting that ends a BIST run, finished or aborted. In releases 1.4 and 2.1 the client link takes a due second beat whatever the run's state, and the block forgets only when the core is idle, so the pair either completes before the orders are forgotten or is sent after the links reopen. A second beat is due from the cycle in which the link takes a first beat (a beat of type 2 that is not itself a second beat) until the cycle in which it takes the next beat. The cases below hold for releases 1.4 and 2.1 alike, at their own clocks.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +684,7 @@ The two beats of a cancel-replace always fall on the same side of the forgetting
    * - core reset with a second beat due
      - The reset forgets the first beat with every order. The first beat after the reset is read by its own type field, so the client must send the whole cancel-replace again.
 
-The client must still follow every first beat with its second beat. An abort in the drain, by the start bit or by ``trst_n``, waits for that beat and for the report link without limit, and a drain held by a missing second beat or by ``rpt_ready`` low ends only with a core reset. In releases 1.0 to 1.3 ``cli_ready`` can fall between the two beats, so a run can forget the orders between them and the second beat then meets a stale first beat. In release 2.0 the second row holds, but an abort in the drain can forget the orders before a due second beat arrives. For those releases the client must not start or abort a BIST run while cancel-replaces are being sent (*Jewelwing-OST integration*, Release 1.4).
+The client must still follow every first beat with its second beat. An abort in the drain, by the start bit or by ``trst_n``, waits for that beat and for the report link without limit, and a drain held by a missing second beat or by ``rpt_ready`` low ends only with a core reset. In releases 1.0 to 1.3 ``cli_ready`` can fall between the two beats, so a run can forget the orders between them and the second beat then meets a stale first beat. In release 2.0 the second row holds, but an abort in the drain can forget the orders before a due second beat arrives. For those releases the client must not start or abort a BIST run while cancel-replaces are being sent (*Jewelwing-OST integration*, Release 1.4). Release 2.1 withdraws that rule for the 1 GHz grade.
 
 Scan
 ====

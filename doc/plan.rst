@@ -629,6 +629,139 @@ Spare cells. Release 1.2's plan (``eco/spare_plan.json``, 71 groups of 14 cells)
 
 Clocks and crossings. Every crossing is bounded to one ``core_clk`` period, now 1.000 ns. The SVF's wait for BIST, in ``tck`` cycles, was sized for 850 MHz and so is longer than a run at 1 GHz needs.
 
+Release 2.1: the 1 GHz grade keeps a cancel-replace whole
+---------------------------------------------------------
+
+Release 2.1 takes release 1.4's fix into the 1 GHz grade. Release 2.0 holds a BIST run off while a second beat is due, but an abort in the drain (start bit or ``trst_n``) and a client stream enable cleared between the beats still let the block forget the orders before the second beat arrives (19 errors of release 1.4's directed bench, run 016). Release 2.1 is made in the metal layers of release 2.0's routed database with the spare groups that it carries, all 71 free until now. ``grade/pairs_1g.patch`` gives the change as RTL after release 2.0's patches.
+
+The logic on top of release 2.0's::
+
+    // link_skid, client link: the enable term that release 2.0 lacks
+    ready_q <= (enable | second_due_next) & !held & !init_busy & (count_next != 2'd2);
+
+    // mbist_controller, as in release 1.4
+    settled_q <= state_q == DRAIN && wait_q == 4'd0 && idle;   // cleared by rst_n
+    assign settled = settled_q && wait_q == 4'd0;
+    assign start_seen = start | (state_q == DRAIN && !settled);
+
+One register is added, ``u_mbist.settled_q``; ``u_client_link.second_due_q`` is release 2.0's. The sequencer hunk is release 1.4's word for word, since the sequencer of release 2.0 is release 1.3's.
+
+Identification values. Release 2.0 answers with release 1.3's values although its chains differ. Release 2.1 takes values of the grade's own, each one bit away from release 2.0's so that one spare gate sets it: ``ID`` bit 4 and IDCODE bit 31 mark the 1 GHz grade, and the low nibbles keep the metal revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+     - IDCODE (version)
+   * - 1.0, 1.1, 1.2
+     - 0x4F535401
+     - 0x10057001 (1)
+   * - 1.3, 2.0
+     - 0x4F535402
+     - 0x20057001 (2)
+   * - 1.4
+     - 0x4F535403
+     - 0x30057001 (3)
+   * - 2.1
+     - 0x4F535412
+     - 0xA0057001 (10)
+
+Slack before the change. The nets that the change joins, on release 2.0's routed layout at 1.000 ns (flow's timing, extracted, functional mode, setup at SS and hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - what it carries
+     - setup (ps)
+     - hold (ps)
+   * - ``_008233_``
+     - synchronized start (inverted), 10 loads
+     - +409.5
+     - +40.9 (chain 5's hop)
+   * - ``_024376_``
+     - next second-due state
+     - +88.3
+     - +37.3
+   * - ``net7549``
+     - client stream enable at the ready register
+     - +485.3
+     - +121.7
+   * - ``_045708_``, ``_046140_``
+     - drain state and its inverse
+     - +399.6, +423.1
+     - +78.6, +88.2
+   * - ``_032446_``
+     - count not at 0
+     - +256.8
+     - +79.1
+   * - ``_046322_``
+     - IDCODE bit 31 into its register (``tck``)
+     - +19,515.6
+     - +46.1
+   * - ``_016572_``
+     - ``ID`` bit 4 into the read register
+     - +666.4
+     - +41.7
+
+Two paths are tight. Release 2.0's worst setup path, +20.3 ps, is ``cli_data`` through the next second-due state into the client link's ready register, so the enable term must stay off that path: it joins the hold term's ``OR2`` as (enable and not hold), and the ``AND5`` input that held the enable takes the reset net that it already has on another input. Release 1.4's start term had +200.6 ps at 1.176 ns, about +24 ps at 1.000 ns on the same wires, and ``settled`` reads the count, whose decode arrives late: the start term takes a ``NOR2`` of its own and an ``OAI22`` and an ``INVx4`` onto the start's ten loads, in place of one ``AO32``.
+
+The netlist change follows release 2.0's gates, found by their function and checked by equivalence against the patched RTL synthesized again:
+
+* The ready register's ``OR2`` (``_061621_``) takes (enable and not hold) from group 27's ``AO32`` in place of the hold flop's output, and the ``AND5`` (``_061622_``) input that held the enable moves to the reset net ``net5487``.
+* The combined drain term (count at 0 and core idle) is the ``AND4`` output ``_046104_``, whose three loads move to ``settled``. Group 37's ``AO32`` (reset, drain state, the combined term) feeds group 37's scan flop, and each use of ``settled`` has its own ``NOR2`` of the flop's output and the count-not-0 net.
+* The synchronizer's output pin and chain 5's hop leave ``_008233_`` for a new net. Group 26's ``OAI22`` (the start, the drain state's inverse, ``settled``) and ``INVx4`` drive ``_008233_`` as the start that the sequencer sees.
+* IDCODE bit 31 and ``ID`` bit 4 take their ``D`` through an ``XOR2`` with a net that is high only when the register loads the value: Capture-DR with ``IDCODE`` selected (a ``NOR2`` of the inverted capture state and the inverted instruction decode) and the ``ID`` read select (an inverter of its active-low net).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - new function
+     - reads
+     - distance to the logic it joins (um)
+     - setup at SS, hold at FF (ps)
+   * - ``spare_g27_ao32``
+     - stream enable and no BIST hold
+     - enable, hold flop output
+     - 11.5 from the ``OR2``
+     - +339.9, +107.2
+   * - ``spare_g37_ao32``
+     - next state of ``settled_q``
+     - reset, drain state, combined drain term
+     - 10.5 from the drain decode, 2.8 from the flop
+     - +298.5, +59.6
+   * - ``spare_g37_dff_scan``
+     - ``u_mbist.settled_q``
+     - next state, ``core_clk`` leaf 198, scan enable, chain 7
+     - 10.1 from the leaf's buffer
+     - +311.2, +36.9 (scan hop)
+   * - ``spare_g37_nor2``
+     - ``settled`` for the drain's three loads
+     - flop output, count not 0
+     - 9.2
+     - +361.3, +94.3
+   * - ``spare_g26_nor2``, ``spare_g26_oai22``, ``spare_g26_inv_x4``
+     - ``settled`` for the start term, the start as the sequencer sees it
+     - flop output, count not 0, synchronized start, drain state
+     - 8.1 to 8.9 from the synchronizer
+     - +115.3, +55.4
+   * - ``spare_g25_nor2``, ``spare_g25_xor2``
+     - Capture-DR with ``IDCODE`` selected, IDCODE bit 31
+     - capture state and instruction decode, the bit's old ``D``
+     - 6.3 and 8.4
+     - +19,424.7, +71.3
+   * - ``spare_g74_inv_x1``, ``spare_g74_xor2``
+     - ``ID`` read select, ``ID`` bit 4
+     - the select's active-low net, the bit's old ``D``
+     - 9.7 and 4.1
+     - +101.8, +56.9
+
+The slacks are those of the routed layout (run 017). The flop joins ``core_clk`` leaf 198 (``clkbuf_leaf_198_net9986``, a ``BUFx8`` at (112.3, 72.4) um with 25 sinks, ten of them the sequencer's), the one clock net that changes. Its other sinks see their clock 0.5 to 5.4 ps later at SS and 0.0 to 4.0 ps later at FF (``eco/leaf_arrivals.tcl``). The flop is cleared by the core reset through its ``D``, as every other register of the sequencer is, and is stitched into chain 7 after ``u_mbist.wait_q[0]``, whose hop shares leaf 198, with ``SE`` on the hop's own scan enable net (``net623``). Chain 7 then holds 628 flops and the chains 627 to 628. The chain description, scan procedure and STIL are written again from release 2.0's chain description with the flop added (``eco/pairs_chain.py``). The other 141 spare flops stay off the chains.
+
+The change touches 33 nets, listed in ``grade/pairs_1g_nets.txt``: 11 new ones and 22 that exist (the enable, the hold flop's output and the reset net at the ready register, the combined drain term, the drain state and its inverse, the count-not-0 net, the sequencer's reset, the synchronized start and chain 5's hop from it, chain 7's hop and scan enable, clock leaf 198, the capture and instruction decodes, IDCODE bit 31's and ``ID`` bit 4's old ``D``, the ``ID`` select, and the low tie nets of the five groups used). Only wires and vias on M1 to M7 change, and every other net, the clock nets included but for leaf 198, keeps its wires.
+
 Port budgets
 ============
 

@@ -17,6 +17,27 @@ PAIRS_CUTS = eco/pairs_cuts.tsv
 PAIRS_SPARES = eco/pairs_spares.tsv
 PAIRS_PLANNED_NETS = eco/pairs_nets.txt
 
+# The touched nets of a metal-only change are routed with every other wire
+# held, the changed clock leaf on the clock layers, and their wires put into
+# the edited layout; then the final report and picture. Arguments: results
+# folder, edit tag, log folder, the start layout's folder, constraints.
+define metal_route
+RESULTS_DIR=$(1) EDIT_TAG=$(2) EDIT_DEF=$(1)/1_$(2)_edit.def EDIT_NETS=$(1)/$(2)_nets.txt \
+  EDIT_DRC_REPORT=$(1)/2_$(2)_route_drc.rpt EDIT_SCRATCH_DEF=$(1)/2_$(2)_scratch.def \
+  EDIT_CLOCK_LAYERS=$(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
+  $(PNR) eco/route_nets.tcl > $(3)/2_$(2)_route.log 2>&1 || (tail -20 $(3)/2_$(2)_route.log; exit 1)
+grep '^$(2):' $(3)/2_$(2)_route.log
+python3 eco/splice_nets.py $(1)/1_$(2)_edit.def $(1)/2_$(2)_scratch.def $(1)/$(2)_nets.txt \
+  $(1)/2_$(2)_route.def
+RESULTS_DIR=$(1) EDIT_TAG=$(2) EDIT_ROUTE_DEF=$(1)/2_$(2)_route.def $(PNR) eco/edit_final.tcl \
+  > $(3)/3_finish.log 2>&1 || (tail -20 $(3)/3_finish.log; exit 1)
+grep '^$(2):' $(3)/3_finish.log
+INPUT_DB=$(1)/final.odb SDC_FILE=$(5) CLOCK_TREE_BUILT=1 REPORT_PARASITICS=extracted $(PNR) flow/report.tcl > $(3)/3_final_func.rpt 2>&1
+DEF=$(1)/final.def PICTURE=$(abspath $(1))/final.png QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(3)/3_picture.log 2>&1
+cp $(4)/power_sources.toml $(1)/
+endef
+
 .PHONY: pairs-synth pairs-edit pairs-route pairs
 
 ifeq ($(RESULTS_DIR),$(ECO_START))
@@ -46,20 +67,7 @@ pairs-route: $(PAIRS_PNR)/final.odb
 $(PAIRS_STAMPS)/route.sum: FORCE
 	$(call stamp,$(PAIRS_STAMPS)/edit.sum eco/route_nets.tcl eco/splice_nets.py eco/edit_final.tcl flow/settings.mk)
 $(PAIRS_PNR)/final.odb: $(PAIRS_PNR)/1_pairs_edit.odb $(PAIRS_STAMPS)/route.sum
-	RESULTS_DIR=$(PAIRS_PNR) EDIT_TAG=pairs EDIT_DEF=$(PAIRS_PNR)/1_pairs_edit.def EDIT_NETS=$(PAIRS_PNR)/pairs_nets.txt \
-	  EDIT_DRC_REPORT=$(PAIRS_PNR)/2_pairs_route_drc.rpt EDIT_SCRATCH_DEF=$(PAIRS_PNR)/2_pairs_scratch.def \
-	  EDIT_CLOCK_LAYERS=$(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER) \
-	  $(PNR) eco/route_nets.tcl > $(PAIRS_LOGS)/2_pairs_route.log 2>&1 || (tail -20 $(PAIRS_LOGS)/2_pairs_route.log; exit 1)
-	grep '^pairs:' $(PAIRS_LOGS)/2_pairs_route.log
-	python3 eco/splice_nets.py $(PAIRS_PNR)/1_pairs_edit.def $(PAIRS_PNR)/2_pairs_scratch.def $(PAIRS_PNR)/pairs_nets.txt \
-	  $(PAIRS_PNR)/2_pairs_route.def
-	RESULTS_DIR=$(PAIRS_PNR) EDIT_TAG=pairs EDIT_ROUTE_DEF=$(PAIRS_PNR)/2_pairs_route.def $(PNR) eco/edit_final.tcl \
-	  > $(PAIRS_LOGS)/3_finish.log 2>&1 || (tail -20 $(PAIRS_LOGS)/3_finish.log; exit 1)
-	grep '^pairs:' $(PAIRS_LOGS)/3_finish.log
-	INPUT_DB=$@ CLOCK_TREE_BUILT=1 REPORT_PARASITICS=extracted $(PNR) flow/report.tcl > $(PAIRS_LOGS)/3_final_func.rpt 2>&1
-	DEF=$(PAIRS_PNR)/final.def PICTURE=$(abspath $(PAIRS_PNR))/final.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_splash scripts/picture.tcl > $(PAIRS_LOGS)/3_picture.log 2>&1
-	cp $(RING_PNR)/power_sources.toml $(PAIRS_PNR)/
+	$(call metal_route,$(PAIRS_PNR),pairs,$(PAIRS_LOGS),$(RING_PNR),$(SDC_FILE))
 
 pairs: $(PAIRS_PNR)/final.gds $(PAIRS_SYNTH_DIR)/ost.v
 $(PAIRS_PNR)/final.gds: $(PAIRS_PNR)/final.odb flow/gds.py

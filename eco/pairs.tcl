@@ -3,7 +3,8 @@ source eco/netlist_edit.tcl
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
-set edit_tag pairs
+# release 1.4 by default; release 2.1 names its own tag
+set edit_tag [expr {[info exists ::env(EDIT_TAG)] ? $::env(EDIT_TAG) : "pairs"}]
 
 # start state
 set places_before [cell_places $block]
@@ -21,11 +22,11 @@ set found [lsort -unique $touched]
 if {$found ne $planned} {
   set extra [lmap name $found {expr {$name in $planned ? [continue] : $name}}]
   set missing [lmap name $planned {expr {$name in $found ? [continue] : $name}}]
-  error "pairs: touched nets differ from the plan, not planned: $extra, planned but untouched: $missing"
+  error "$edit_tag: touched nets differ from the plan, not planned: $extra, planned but untouched: $missing"
 }
-puts "pairs: [llength $found] nets touched, as planned"
+puts "$edit_tag: [llength $found] nets touched, as planned"
 
-release_wires $block $touched $results/pairs_nets.txt $nets_before
+release_wires $block $touched $results/${edit_tag}_nets.txt $nets_before
 check_places $block $places_before
 
-save_stage 1_pairs_edit
+save_stage 1_${edit_tag}_edit

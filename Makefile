@@ -155,7 +155,7 @@ check-floorplan:
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
 include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk eco/pairs.mk tools/pairs.mk
-include grade/grade.mk tools/grade.mk grade/pairs_1g.mk tools/pairs_1g.mk
+include grade/grade.mk tools/grade.mk grade/pairs_1g.mk grade/pairs_1g_bench.mk tools/pairs_1g.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \
@@ -211,21 +211,18 @@ equiv-layout: $(RESULTS_DIR)/2_place.odb
 include model/murphi/model.mk
 
 # The function checks of release 1.0 and of the patched copies of releases 1.1,
-# 1.3, 1.4 and 2.0 run side by side.
+# 1.3, 1.4, 2.0 and 2.1 run side by side, then the other checks one by one.
+# The last line names what ran, since a failure stops make before it.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-.PHONY: ci-function ci-eco-function ci-ring-function ci-pairs-function ci-1g-function
+CI_FUNCTION = ci-function ci-eco-function ci-ring-function ci-pairs-function ci-1g-function ci-1g-pairs-function
+CI_STEPS = 1g-equiv eco-tap-rtl ring-bench pairs-bench 1g-pairs-bench spare-check-cases place gate check-floorplan \
+  scan-check equiv-layout
+.PHONY: $(CI_FUNCTION)
 ci:
-	$(MAKE) -j5 ci-function ci-eco-function ci-ring-function ci-pairs-function ci-1g-function
-	$(MAKE) 1g-equiv
-	$(MAKE) eco-tap-rtl
-	$(MAKE) ring-bench
-	$(MAKE) pairs-bench
-	$(MAKE) spare-check-cases
-	$(MAKE) place
-	$(MAKE) gate check-floorplan scan-check
-	$(MAKE) equiv-layout
+	$(MAKE) -j6 $(CI_FUNCTION)
+	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 	$(SIGNOFF) run signoff/ost.toml --early $(RESULTS_DIR)/2_place.def --out build/ci/early
-	@echo "ci: 16 passed, 0 failed"
+	@echo "ci: passed $(words $(CI_FUNCTION) $(CI_STEPS) early) steps: $(CI_FUNCTION) $(CI_STEPS) early"
 
 ci-function:
 	@mkdir -p build/ci
@@ -256,6 +253,12 @@ ci-1g-function: 1g-src
 	$(SIGNOFF) run signoff/ost_1g.toml --only $(FUNCTION_CHECKS) --out build/ci/1g_function > build/ci/1g_function.log 2>&1 \
 	  || { cat build/ci/1g_function.log; exit 1; }
 	cat build/ci/1g_function.log
+
+ci-1g-pairs-function: 1g-pairs-src
+	@mkdir -p build/ci
+	$(SIGNOFF) run signoff/ost_1g_pairs.toml --only $(FUNCTION_CHECKS) --out build/ci/1g_pairs_function \
+	  > build/ci/1g_pairs_function.log 2>&1 || { cat build/ci/1g_pairs_function.log; exit 1; }
+	cat build/ci/1g_pairs_function.log
 
 clean-pnr:
 	rm -rf $(RESULTS_DIR)

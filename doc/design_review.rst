@@ -284,3 +284,53 @@ The plan of release 1.4 (*Jewelwing-OST plan*, Release 1.4: cancel-replace acros
      - The row is limited to a set during the initialisation.
      - the reviewer's simulation of the later set: the new run waits in the drain through initialisation, links shut until cycle 8235
 
+
+Release 2.1
+===========
+
+The plan of release 2.1 (*Jewelwing-OST plan*, Release 2.1) and the interface document's cases were reviewed on the first routed layout at 1.000 ns, by a reviewer who had no part in it and who received the requirements, the plan, the interface document, release 1.4's review, the patched RTL and the layout. Release 1.4's directed bench ran on release 2.1's RTL and hand-off netlist (BENCH PASS, 84,395 cycles, 21 runs, the same output on both) and on release 2.0's RTL (BENCH FAIL, 19 failures). A bench of the reviewer's own ran eight aborts in a drain that ``rpt_ready`` holds, on RTL and netlist. Release 1.4's nine cases were simulated but hold at FF on leaf 198 (flow timing, functional mode: worst sink +12.0 ps at ``u_mbist.wait_q[1]/SI``, at most 5.7 ps less than in release 2.0, the new flop's ``D`` +59.6 ps and ``SI`` +33.3 ps). Scan shift through chain 7 (10 loads, 100,683 bits, no error), a capture test of the new flop (16 of 16 loads capture ``D``, which the core reset holds low), the four-state check, the SVF replay on both netlists (release 2.1 16 of 16, release 2.0 fails the IDCODE test alone) and reads of ``ID`` and IDCODE (0x4F535412 and 0xA0057001) pass. R1, R2, R5, R6 and R8 of release 1.4 are fixed or correct for release 2.1, R3 stands by design, R4 does not carry over, and R7 holds for the grade too. No case failed on the design. Not done by the reviewer: a sign-off run, equivalence again, timing in shift or capture mode, the clock arrival at leaf 198 (only the change in slack), and a simulation of R8's later start set, which was worked by reading since the sequencer equals release 1.4's. The findings concern the documents. The results in the last column come from the reviewer's runs and from run 017.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run, result
+   * - S1
+     - The plan named ``cli_data`` into the client link's ready register as release 2.0's worst setup path (+20.3 ps). That path is ``u_exchange_pipe.s1_data[10]`` into ``u_exchange_index.overflow_match_q[11]``; ``cli_data`` reaches the ready register with +88.3 ps. The port budgets credited the ``cli_data`` logic to release 1.4 alone.
+     - minor
+     - The plan gives the real worst path, the +88.3 ps, and the trial route that left that path at -1.9 ps with the enable term in front of the ``AND5``, and the port budgets name releases 2.0 and 2.1 too.
+     - flow timing on releases 2.0 and 2.1: ``cli_data`` +88.3 and +88.8 ps, worst setup +20.3 and +20.2 ps on the same exchange-index path
+   * - S2
+     - The plan's table of slack before the change gave ``ID`` bit 4's ``D`` (``_016572_``) +666.4 ps, the core clock's group alone. Its path-delay group on the read data gives +151.8 ps.
+     - minor
+     - The table gives +151.8 ps. The exclusive-or costs about 50 ps (+101.8 ps after it).
+     - flow timing on releases 2.0 and 2.1
+   * - S3
+     - The interface's row for an abort in the drain said ``cli_ready`` stays high until the second beat is taken. With 14 orders held behind ``rpt_ready`` low and the first beat taken last, ``cli_ready`` is low for 4,372 cycles (start bit) or 4,095 cycles (``trst_n``) with the beat due. This is R2 in another row.
+     - minor
+     - The row says that the abort does not lower ``cli_ready`` while the beat is due and that a full skid buffer still can.
+     - the reviewer's full-skid aborts on RTL and netlist: pass, links reopen 282 cycles after ``rpt_ready`` rises
+   * - S4
+     - The interface and integration notes said a drain held by ``rpt_ready`` low ends only with a core reset. It ends as an abort (no done bit, orders forgotten) 268 to 282 cycles after ``rpt_ready`` rises, with no core reset.
+     - minor
+     - Both documents say the drain waits for the beat and the report link without a time limit, and only a core reset ends it sooner.
+     - the reviewer's held-drain cases 1 to 4: pass on RTL and netlist
+   * - S5
+     - The interface named only the abort in the drain as release 2.0's remaining fault. The cleared client enable fails there too (``cli_ready`` low with a beat due at cycle 48,452, a report inside the March at 54,608, the second beat never taken at 86,216).
+     - minor
+     - The interface names the cleared enable for release 2.0, as the integration notes did.
+     - ``make 1g-pairs-bench`` on release 2.0's RTL: 19 failures, five of them the enable cases
+   * - S6
+     - The plan said the low nibbles keep the metal revision. IDCODE bits 3:0 are the manufacturer code's, and both values of release 2.1 carry revision 2, release 2.0's.
+     - minor
+     - The plan names ``ID`` bits 3:0 and the IDCODE version's bits 30:28 as the revision, at release 2.0's 2, with ``ID`` bit 4 and IDCODE bit 31 as the grade mark.
+     - TAP and ring reads on release 2.1's hand-off netlist: 0xA0057001 and 0x4F535412
+   * - S7
+     - Release 2.1's SVF header says ``core_clk`` 850 MHz and 34 core cycles a ``tck``. At 1 GHz it is 40, so each wait is longer than a run needs.
+     - minor
+     - None in the generator, which every release's SVF shares. The integration notes say the waits are sized for 850 MHz and serve 1 GHz.
+     - the SVF replay at 1.000 ns on release 2.1's routed netlist: 16 of 16 pass

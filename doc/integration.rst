@@ -341,9 +341,36 @@ Release 1.4 is release 1.3 changed in the metal layers alone, so that a cancel-r
 
 Two spare scan flops join the chains, one on chain 5 and one on chain 6, so release 1.4 has its own chain description, scan procedure and STIL file (``ost_scan.json``, ``ost_scan.stil``), and patterns of release 1.3 do not apply to it. Its ``ost_bist.svf`` holds release 1.3's 16 tests with the IDCODE test against 0x30057001, and its spare list marks the 23 spares in use (nine of release 1.3 and 14 of release 1.4).
 
-Software may start and abort BIST while cancel-replaces are being sent, and may clear the client stream enable between the two beats: release 1.4 takes the second beat first. Note that an abort in the drain, by the start bit or by ``trst_n``, waits until the drain completes, so a missing second beat or ``rpt_ready`` held low keeps the block in the drain until a core reset. A start bit cleared and set again before the drain completes is never seen, and the run goes on with the mask that it started with. The March begins one cycle later than in release 1.3.
+Software may start and abort BIST while cancel-replaces are being sent, and may clear the client stream enable between the two beats: release 1.4 takes the second beat first. Note that an abort in the drain, by the start bit or by ``trst_n``, waits until the drain completes, so a missing second beat or ``rpt_ready`` held low keeps the block in the drain, with the links shut, until the beat is taken and the reports have left, or until a core reset. A start bit cleared and set again before the drain completes is never seen, and the run goes on with the mask that it started with. The March begins one cycle later than in release 1.3.
 
-For releases 1.0 to 1.3 the rule stays: the client must not start or abort a BIST run, or clear the client stream enable, while cancel-replaces are being sent. Release 2.0 keeps a run that completes whole, but an abort in its drain or a cleared client enable can still split a pair, so the rule stays for those two cases until the grade's next release.
+For releases 1.0 to 1.3 the rule stays: the client must not start or abort a BIST run, or clear the client stream enable, while cancel-replaces are being sent. Release 2.0 keeps a run that completes whole, but an abort in its drain or a cleared client enable can still split a pair, so the rule stays for those two cases in release 2.0. Release 2.1 mends them.
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 changed in the metal layers alone, so that a cancel-replace stays whole across a BIST run in the 1 GHz grade as in release 1.4 (*Jewelwing-OST interface*, Cancel-replace across a BIST run). It drops into the chip where release 2.0 or release 1.3 sits: the LEF's pins, the pin order and every pin's place, layer and shape are release 2.0's, which are release 1.3's. Its views stand in ``build/1g_pairs/handoff/`` with the same file names, written by ``make 1g-pairs-views`` by the same recipe as release 2.0's, and are timed at ``core_clk`` 1.000 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - identification
+     - releases 1.3 and 2.0
+     - release 1.4
+     - release 2.1
+   * - ``ID`` register (ring register 0)
+     - 0x4F535402
+     - 0x4F535403
+     - 0x4F535412
+   * - TAP IDCODE
+     - 0x20057001 (version 2)
+     - 0x30057001 (version 3)
+     - 0xA0057001 (version 10)
+
+Bit 4 of ``ID`` and bit 31 of IDCODE mark the 1 GHz grade from release 2.1 on. Releases 1.3 and 2.0 share their values, so the tester cannot tell them apart by IDCODE. Their chains differ, and the tester must know which of the two a part carries before it loads patterns, from the part's marking or its test program, never from the IDCODE. Release 2.1 answers with its own values, so its patterns can be chosen by IDCODE.
+
+One spare scan flop (``u_mbist.settled_q``) joins chain 7 after ``u_mbist.wait_q[0]``, so release 2.1 has its own chain description, scan procedure and STIL file (``ost_scan.json``, ``ost_scan.stil``), and patterns of release 2.0 do not apply to it. Its ``ost_bist.svf`` holds release 2.0's 16 tests with the IDCODE test against 0xA0057001 and serves 1 GHz and below (its header and waits are sized for 850 MHz, so at 1 GHz each wait is longer than the run needs), and its spare list marks the 11 spares in use.
+
+Software may start and abort BIST while cancel-replaces are being sent, and may clear the client stream enable between the two beats: release 2.1 takes the second beat first, and the software rule of release 2.0 is withdrawn for it. As in release 1.4, an abort in the drain, by the start bit or by ``trst_n``, waits until the drain completes, so a missing second beat or ``rpt_ready`` held low keeps the block in the drain, with the links shut, until the beat is taken and the reports have left, or until a core reset. A start bit cleared and set again before the drain completes is never seen. The March begins one cycle later than in release 2.0.
 
 Scan
 ====

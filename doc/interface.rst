@@ -676,7 +676,7 @@ The two beats of a cancel-replace always fall on the same side of the forgetting
    * - client stream enable (``CONTROL`` bit 0) cleared while a second beat is due, before or during the run
      - The link still takes the second beat, so the pair completes before the March elements begin. The enable takes effect at the next event boundary.
    * - start bit cleared, or TAP reset, during the drain with a second beat due
-     - The run is aborted and no done bit is set. ``cli_ready`` stays high until the second beat is taken. The block waits until every event in flight, the pair included, has finished and its report has left, then forgets every order, initialises the records and reopens the links.
+     - The run is aborted and no done bit is set. The abort does not lower ``cli_ready`` while the second beat is due, although a full skid buffer still lowers it under back-pressure. The block waits until every event in flight, the pair included, has finished and its report has left, then forgets every order, initialises the records and reopens the links.
    * - start bit cleared during the drain and set again
      - A clear is seen only when the drain is complete. If the bit is set again before then, the clear is never seen and the run goes on with the mask that it started with. If it is set again while the records are being initialised after the abort, a new run begins with the new mask and the links stay closed until it ends. Set later, it starts an ordinary run.
    * - start bit cleared during the March elements or the flush
@@ -684,7 +684,7 @@ The two beats of a cancel-replace always fall on the same side of the forgetting
    * - core reset with a second beat due
      - The reset forgets the first beat with every order. The first beat after the reset is read by its own type field, so the client must send the whole cancel-replace again.
 
-The client must still follow every first beat with its second beat. An abort in the drain, by the start bit or by ``trst_n``, waits for that beat and for the report link without limit, and a drain held by a missing second beat or by ``rpt_ready`` low ends only with a core reset. In releases 1.0 to 1.3 ``cli_ready`` can fall between the two beats, so a run can forget the orders between them and the second beat then meets a stale first beat. In release 2.0 the second row holds, but an abort in the drain can forget the orders before a due second beat arrives. For those releases the client must not start or abort a BIST run while cancel-replaces are being sent (*Jewelwing-OST integration*, Release 1.4). Release 2.1 withdraws that rule for the 1 GHz grade.
+The client must still follow every first beat with its second beat. An abort in the drain, by the start bit or by ``trst_n``, waits for that beat and for the report link without a time limit: the block leaves the drain when the beat has been taken and every report has left, or sooner only by a core reset. In releases 1.0 to 1.3 ``cli_ready`` can fall between the two beats, so a run can forget the orders between them and the second beat then meets a stale first beat. In release 2.0 the second row holds, but an abort in the drain, or a client stream enable cleared while a second beat is due, can forget the orders before the beat arrives. For those releases the client must not start or abort a BIST run while cancel-replaces are being sent (*Jewelwing-OST integration*, Release 1.4). Release 2.1 withdraws that rule for the 1 GHz grade.
 
 Scan
 ====

@@ -646,7 +646,7 @@ The logic on top of release 2.0's::
 
 One register is added, ``u_mbist.settled_q``; ``u_client_link.second_due_q`` is release 2.0's. The sequencer hunk is release 1.4's word for word, since the sequencer of release 2.0 is release 1.3's.
 
-Identification values. Release 2.0 answers with release 1.3's values although its chains differ. Release 2.1 takes values of the grade's own, each one bit away from release 2.0's so that one spare gate sets it: ``ID`` bit 4 and IDCODE bit 31 mark the 1 GHz grade, and the low nibbles keep the metal revision.
+Identification values. Release 2.0 answers with release 1.3's values although its chains differ. Release 2.1 takes values of the grade's own, each one bit away from release 2.0's so that one spare gate sets it: ``ID`` bit 4 and IDCODE bit 31 mark the 1 GHz grade, while ``ID`` bits 3:0 and the IDCODE version's bits 30:28 keep release 2.0's revision 2.
 
 .. list-table::
    :header-rows: 1
@@ -702,10 +702,10 @@ Slack before the change. The nets that the change joins, on release 2.0's routed
      - +46.1
    * - ``_016572_``
      - ``ID`` bit 4 into the read register
-     - +666.4
+     - +151.8
      - +41.7
 
-Two paths are tight. Release 2.0's worst setup path, +20.3 ps, is ``cli_data`` through the next second-due state into the client link's ready register, so the enable term must stay off that path: it joins the hold term's ``OR2`` as (enable and not hold), and the ``AND5`` input that held the enable takes the reset net that it already has on another input. Release 1.4's start term had +200.6 ps at 1.176 ns, about +24 ps at 1.000 ns on the same wires, and ``settled`` reads the count, whose decode arrives late: the start term takes a ``NOR2`` of its own and an ``OAI22`` and an ``INVx4`` onto the start's ten loads, in place of one ``AO32``.
+Two paths are tight. ``cli_data[125]`` reaches the client link's ready register through the next second-due state with +88.3 ps in release 2.0, and a trial route that put the enable term in an ``AO32`` in front of the ready register's ``AND5`` left that path at -1.9 ps. The enable term therefore stays off it: it joins the hold term's ``OR2`` as (enable and not hold), and the ``AND5`` input that held the enable takes the reset net that it already has on another input. Release 2.0's worst setup path (+20.3 ps, ``u_exchange_pipe.s1_data[10]`` into ``u_exchange_index.overflow_match_q[11]``) is not touched. Release 1.4's start term had +200.6 ps at 1.176 ns, about +24 ps at 1.000 ns on the same wires, and ``settled`` reads the count, whose decode arrives late: the start term takes a ``NOR2`` of its own and an ``OAI22`` and an ``INVx4`` onto the start's ten loads, in place of one ``AO32``.
 
 The netlist change follows release 2.0's gates, found by their function and checked by equivalence against the patched RTL synthesized again:
 
@@ -765,7 +765,7 @@ The change touches 33 nets, listed in ``grade/pairs_1g_nets.txt``: 11 new ones a
 Port budgets
 ============
 
-Port delays count from the mean clock arrival at the registers, so the insertion delay of the tree drops out. Every link input but ``rpt_ready`` is captured by a flop and every link output leaves a flop, so each budget covers a single port buffer, the wire and the flop. ``rpt_ready`` reaches the formatter's queue and output register and, through the transfer, the register file's counters, so its budget also covers that logic. ``cli_valid`` reaches the client link's ready register through its transfer, and in release 1.4 ``cli_data[127:125]`` reach it and the second-due register through the type decode and two ``AO32`` gates.
+Port delays count from the mean clock arrival at the registers, so the insertion delay of the tree drops out. Every link input but ``rpt_ready`` is captured by a flop and every link output leaves a flop, so each budget covers a single port buffer, the wire and the flop. ``rpt_ready`` reaches the formatter's queue and output register and, through the transfer, the register file's counters, so its budget also covers that logic. ``cli_valid`` reaches the client link's ready register through its transfer, and in releases 1.4, 2.0 and 2.1 ``cli_data[127:125]`` reach it and the second-due register through the type decode (two ``AO32`` gates in release 1.4, release 2.0's synthesized logic in releases 2.0 and 2.1).
 
 .. list-table::
    :header-rows: 1

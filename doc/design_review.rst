@@ -288,7 +288,7 @@ The plan of release 1.4 (*Jewelwing-OST plan*, Release 1.4: cancel-replace acros
 Release 2.1
 ===========
 
-The plan of release 2.1 (*Jewelwing-OST plan*, Release 2.1) and the interface document's cases were reviewed on the first routed layout at 1.000 ns, by a reviewer who had no part in it and who received the requirements, the plan, the interface document, release 1.4's review, the patched RTL and the layout. Release 1.4's directed bench ran on release 2.1's RTL and hand-off netlist (BENCH PASS, 84,395 cycles, 21 runs, the same output on both) and on release 2.0's RTL (BENCH FAIL, 19 failures). A bench of the reviewer's own ran eight aborts in a drain that ``rpt_ready`` holds, on RTL and netlist. Release 1.4's nine cases were simulated but hold at FF on leaf 198 (flow timing, functional mode: worst sink +12.0 ps at ``u_mbist.wait_q[1]/SI``, at most 5.7 ps less than in release 2.0, the new flop's ``D`` +59.6 ps and ``SI`` +33.3 ps). Scan shift through chain 7 (10 loads, 100,683 bits, no error), a capture test of the new flop (16 of 16 loads capture ``D``, which the core reset holds low), the four-state check, the SVF replay on both netlists (release 2.1 16 of 16, release 2.0 fails the IDCODE test alone) and reads of ``ID`` and IDCODE (0x4F535412 and 0xA0057001) pass. R1, R2, R5, R6 and R8 of release 1.4 are fixed or correct for release 2.1, R3 stands by design, R4 does not carry over, and R7 holds for the grade too. No case failed on the design. Not done by the reviewer: a sign-off run, equivalence again, timing in shift or capture mode, the clock arrival at leaf 198 (only the change in slack), and a simulation of R8's later start set, which was worked by reading since the sequencer equals release 1.4's. The findings concern the documents. The results in the last column come from the reviewer's runs and from run 017.
+The plan of release 2.1 (*Jewelwing-OST plan*, Release 2.1) and the interface document's cases were reviewed on the first routed layout at 1.000 ns, by a reviewer who had no part in it and who received the requirements, the plan, the interface document, release 1.4's review, the patched RTL and the layout. Release 1.4's directed bench ran on release 2.1's RTL and hand-off netlist (BENCH PASS, 84,395 cycles, 21 runs, the same output on both) and on release 2.0's RTL (BENCH FAIL, 19 failures). A bench of the reviewer's own ran eight aborts in a drain that ``rpt_ready`` holds, on RTL and netlist. Release 1.4's nine cases were simulated, except hold at FF on leaf 198, which was read from the flow's timing in functional mode (worst sink +12.0 ps at ``u_mbist.wait_q[1]/SI``, at most 5.7 ps less than in release 2.0, the new flop's ``D`` +59.6 ps and ``SI`` +33.3 ps). Scan shift through chain 7 (10 loads, 100,683 bits, no error), a capture test of the new flop (16 of 16 loads capture ``D``, which the core reset holds low), the four-state check, the SVF replay on both netlists (release 2.1 16 of 16, release 2.0 fails the IDCODE test alone) and reads of ``ID`` and IDCODE (0x4F535412 and 0xA0057001) pass. R1, R2, R5, R6 and R8 of release 1.4 are fixed or correct for release 2.1, R3 stands by design, R4 does not carry over, and R7 holds for the grade too. No case failed on the design. Not done by the reviewer: a sign-off run, equivalence again, timing in shift or capture mode, the clock arrival at leaf 198 (only the change in slack), and a simulation of R8's later start set, which was worked by reading since the sequencer equals release 1.4's. The findings concern the documents. The results in the last column come from the reviewer's runs and from run 017.
 
 .. list-table::
    :header-rows: 1

@@ -22,6 +22,14 @@ plusargs = ["+seed=1"]
 top = "ring_chain_tb"
 files = ["build/1g/src/tb/ring_chain_tb.sv"]
 
+# two entries of one bank taken in the same cycle, whose age order a surviving
+# mutant of the 1 GHz grade dropped (entries 0 and 2)
+[[extra_bench]]
+top = "age_order_tb"
+files = ["build/1g/src/tb/age_order_tb.sv"]
+inc = ["build/1g/src/tb"]
+plusargs = ["+period_ns=1"]
+
 # a drop-in for release 1.3: its outline, and every pin at its place, layer
 # and shape in the same order
 [frozen]

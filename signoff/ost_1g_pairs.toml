@@ -29,6 +29,14 @@ files = ["build/1g_pairs/src/tb/pairs_tb.sv"]
 inc = ["build/1g_pairs/src/tb"]
 plusargs = ["+period_ns=1"]
 
+# two entries of one bank taken in the same cycle, whose age order a surviving
+# mutant of the 1 GHz grade dropped (entries 0 and 2)
+[[extra_bench]]
+top = "age_order_tb"
+files = ["build/1g_pairs/src/tb/age_order_tb.sv"]
+inc = ["build/1g_pairs/src/tb"]
+plusargs = ["+period_ns=1"]
+
 # release 2.0's routed layout with its spares, changed in the router's metal alone
 # Sign-off holds the wires, vias and fill of the layers named here, the power
 # mesh above the signal layers, and base_layers holds the cells' own layers.

@@ -31,6 +31,22 @@ ost_1g,setup_slack_ns,0.019994
 ost_1g,synth_cells,47826
 ost_1g,timed_endpoints,88246
 ost_1g,wire_length_um,641593
+ost_1g_pairs,bench_bist_cycles,10310
+ost_1g_pairs,bench_events_per_cycle,1.534
+ost_1g_pairs,bench_fill_latency_cycles,7
+ost_1g_pairs,cell_area_um2,9179.1
+ost_1g_pairs,core_area_um2,36724.3
+ost_1g_pairs,die_area_um2,38446.8
+ost_1g_pairs,excepted_endpoints,15700
+ost_1g_pairs,exceptions,38
+ost_1g_pairs,hold_slack_ns,0.013056
+ost_1g_pairs,max_delays_ns,56
+ost_1g_pairs,period_ns,1
+ost_1g_pairs,power_mw,107.27
+ost_1g_pairs,setup_slack_ns,0.019799
+ost_1g_pairs,synth_cells,48217
+ost_1g_pairs,timed_endpoints,88254
+ost_1g_pairs,wire_length_um,641771
 ost_pairs,bench_bist_cycles,10298
 ost_pairs,bench_events_per_cycle,1.515
 ost_pairs,bench_fill_latency_cycles,7

@@ -366,7 +366,7 @@ Release 2.1 is release 2.0 changed in the metal layers alone, so that a cancel-r
      - 0x30057001 (version 3)
      - 0xA0057001 (version 10)
 
-Bit 4 of ``ID`` and bit 31 of IDCODE mark the 1 GHz grade from release 2.1 on. Releases 1.3 and 2.0 share their values, so the tester cannot tell them apart by IDCODE. Their chains differ, and the tester must know which of the two a part carries before it loads patterns, from the part's marking or its test program, never from the IDCODE. Release 2.1 answers with its own values, so its patterns can be chosen by IDCODE.
+Bit 4 of ``ID`` and bit 31 of IDCODE mark the 1 GHz grade from release 2.1 on. Releases 1.3 and 2.0 share their values, so the tester cannot tell them apart by IDCODE. It can by their chains, which differ in length: chain 5 holds 622 flops in release 1.3 and 627 in release 2.0 (chain 4 624 and 627, chain 6 625 and 627, by each release's ``ost_scan.json``). A single marker bit shifted into ``scan_in[5]`` after a flush of zeros therefore reaches ``scan_out[5]`` after 622 shift cycles on release 1.3 and 627 on release 2.0 (inverted on release 2.0, whose chain 5 inverts an odd number of times), and the tester picks the pattern set by that count. The lockup latches add no shift cycle. This chain test has not been run on a tester or simulated for this purpose. Release 2.1 answers with its own values, so its patterns can be chosen by IDCODE.
 
 One spare scan flop (``u_mbist.settled_q``) joins chain 7 after ``u_mbist.wait_q[0]``, so release 2.1 has its own chain description, scan procedure and STIL file (``ost_scan.json``, ``ost_scan.stil``), and patterns of release 2.0 do not apply to it. Its ``ost_bist.svf`` holds release 2.0's 16 tests with the IDCODE test against 0xA0057001 and serves 1 GHz and below (its header and waits are sized for 850 MHz, so at 1 GHz each wait is longer than the run needs), and its spare list marks the 11 spares in use.
 

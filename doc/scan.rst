@@ -308,6 +308,11 @@ Release 2.0
 
 Release 2.0 is laid out anew, so its chains are new: the flow swaps and stitches its flops as in release 1.0, in placement order, with release 1.1's falling-edge TAP mask held off the chains as before (``SCAN_EXEMPT_FILES``). It has 16 chains of 627 to 628 flops, two lockups (chain 6 from ``core_clk`` to ``tck``, chain 15 from ``core_clk`` to ``ring_clk``) and 26 flops off the chains, and release 1.2's spare scan flops, placed by the spare stage after routing, stay off the chains. Its procedure is written from the grade's constraints (``--constraints constraints/1g``), whose shift mode is release 1.3's, and its pins and capture clocks are those of release 1.3 with ``core_clk`` at 1.000 ns in capture. Patterns of release 1.3 do not apply to it, although it answers with the same IDCODE.
 
+Release 2.1
+===========
+
+Release 2.1 keeps release 2.0's chains and adds the one register of its fix, ``u_mbist.settled_q`` (``spare_g37_dff_scan``), stitched by the metal change after ``u_mbist.wait_q[0]`` on chain 7, whose hop shares ``core_clk`` leaf 198 with it. It takes ``SI`` from that flop's ``QN``, drives ``u_mbist.bist_select[11]``'s ``SI`` from its own, and takes ``SE`` from the hop's scan enable net. Chain 7 then holds 628 flops and the 16 chains 627 to 628. ``eco/pairs_chain.py`` writes the chain description from release 2.0's with the flop added, and lists the other 141 spare flops, which stay off the chains. The procedure and STIL file are written again from that description, so release 2.0's patterns do not apply to release 2.1, which answers with its own IDCODE (0xA0057001).
+
 Checks
 ======
 

@@ -143,7 +143,7 @@ Functional mode
      - The BIST start bit enters a two-flop synchronizer in ``core_clk``.
    * - ``crossings.sdc`` 10 and 11, ``-from [get_clocks core_clk] -to [get_pins u_tap.u_status_sync.meta_q*/D]``
      - 27 of 27
-     - The done, fail and running flags enter a synchronizer in ``tck``, one flop pair a bit. They change only while the TAP does not read them in normal use.
+     - The done, fail and running flags enter a synchronizer in ``tck``, one flop pair a bit. Done and fail are read as valid only in a ``BIST_STATUS`` read that shows running 0 (*Jewelwing-OST interface*, Memory BIST), and running falls about four ``core_clk`` cycles after they are set, so a read that shows running 0 has taken their new values.
    * - ``crossings.sdc`` 15 and 16, ``-from [get_cells u_tap.mask_q*] -to [get_clocks core_clk]``
      - 13 of 13
      - The TAP holds the mask while the start bit is high, and the controller loads ``u_mbist.mask_q`` (the 13 endpoints) only in its idle state behind the synchronized start.

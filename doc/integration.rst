@@ -382,7 +382,7 @@ The block has 16 scan chains of 628 flops, one per tester channel, shifted with 
 Memory BIST
 ===========
 
-Memory BIST is started and read through the TAP: write the mask with start clear and then with start set through ``BIST_CTRL``, wait, and read ``BIST_STATUS`` for the done and fail bits of each macro. Group A runs before group B, and the macros of a group run together, so a run takes 5,120 ``core_clk`` cycles for each group that has a selected macro, plus the drain and about 30 cycles. The run closes the links and makes the block forget every order. Writing start back to 0 clears done and fail. The mask must not change while start is 1.
+Memory BIST is started and read through the TAP: write the mask with start clear and then with start set through ``BIST_CTRL``, wait, and read ``BIST_STATUS`` for the done and fail bits of each macro. Group A runs before group B, and the macros of a group run together, so a run's length is set by the groups that have a selected macro (*Jewelwing-OST interface*, Memory BIST). The run closes the links and makes the block forget every order. Write start from 0 to 1 with the core out of reset, since after a core reset a run starts only once start has been seen at 0. Done and fail are valid in a ``BIST_STATUS`` read that shows running 0, since the status bits cross to ``tck`` one by one. Writing start back to 0 clears done and fail. The mask must not change while start is 1.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +443,7 @@ Known limits
 ============
 
 * ``tdo`` changes on the rising edge of ``tck`` and must be retimed by the chip (see TAP), in every release.
-* At most four completely filled orders with an answer outstanding have their exchange entry released at once. A fifth keeps its entry until its answer.
+* A cancel-pending order releases its exchange entry when it is completely filled. At most four originals of a cancel-replace that are completely filled have their exchange entry released at once. A fifth keeps its entry until its answer.
 * A stale answer in the four cycles after its slot is reserved again is reported as a state error rather than a stale handle.
 * SRAM timing, power and drop figures are estimates, because the fakeram views have a typical corner and placeholder power.
 * The SVF wait assumes ``core_clk`` at 850 MHz during BIST.

@@ -421,6 +421,10 @@ Events found by ID that miss are reported ``UNKNOWN`` and change nothing. Answer
      - ``CANCEL_PENDING`` or ``REPLACE_PENDING``, leaves reach 0
      - ``FILLED_HELD``, dropped
      - ``FILLED``
+   * - fill
+     - ``FILLED_HELD``
+     - none
+     - ``ERROR UNKNOWN``
    * - any answer or fill
      - any state not listed for it
      - none
@@ -443,7 +447,7 @@ The block applies the events of both streams one at a time in some order, and th
 * A client event on the original order of a cancel-replace that follows the ``REPLACE_REJECTED`` report finds the original restored (``LIVE``, or closed if it was ``FILLED_HELD``). The block holds such an event until the restore is applied.
 * A fill is applied only to the order whose exchange entry it found. A fill of an exchange ID that a refused ack tried to enter is reported ``ERROR UNKNOWN``.
 * The exchange never acks a cancel-replace of an order that it has completely filled.
-* At most four orders at a time have their exchange entry released while they are ``FILLED_HELD``. The exchange entry of a fifth held order stays live until its answer, and an ack that reuses its exchange ID before then is reported ``ERROR DUPLICATE``.
+* A cancel-pending order releases its exchange entry when it is completely filled. At most four originals of a cancel-replace at a time have their exchange entry released while they are ``FILLED_HELD``. The exchange entry of a fifth held original stays live until its answer, and an ack that reuses its exchange ID before then is reported ``ERROR DUPLICATE``.
 * An answer with a stale handle whose slot a new order has reserved in the last four cycles may be reported ``ERROR STATE`` instead of ``ERROR STALE``. Neither changes anything.
 
 Throughput and latency
@@ -462,18 +466,18 @@ Each clock domain has its own reset port, asserted asynchronously and released i
    * - reset
      - effect
    * - ``core_rst_n``
-     - Empties both pipelines, the forwarding buffer and the formatter, releases every client and exchange index entry and the overflow table (all orders are forgotten), clears the counters and sets the register file to its reset values, stops a BIST run, and restarts the sequence counter. ``cli_ready``, ``exc_ready``, ``rpt_valid`` and ``md_out_valid`` are low from the first rising edge of ``core_clk`` after the reset's assertion until it ends, and a report beat waiting at that edge is dropped.
+     - Empties both pipelines, the forwarding buffer and the formatter, releases every client and exchange index entry and the overflow table (all orders are forgotten), clears the counters and sets the register file to its reset values, stops a BIST run and clears its done and fail bits, and restarts the sequence counter. ``cli_ready``, ``exc_ready``, ``rpt_valid`` and ``md_out_valid`` are low from the first rising edge of ``core_clk`` after the reset's assertion until it ends, and a report beat waiting at that edge is dropped. A client or exchange beat transferred at that edge is lost with the events in flight. A report beat transferred at that edge has been sent. After the reset a BIST run starts only once the start bit has been seen at 0 (see Memory BIST).
    * - ``ring_rst_n``
      - Resets the ring node and the ring side of the register handshake. ``ring_out_valid`` is low. An access whose request the core has not yet taken is lost; one that it has taken completes inside the core, and its response is lost. A frame that arrives while the node is in reset is lost, so on a ring of several instances a node in reset cuts the ring, and a response from an instance before it is lost too.
    * - ``trst_n``
      - Returns the TAP to Test-Logic-Reset, selects IDCODE and clears the BIST start and mask registers. A BIST run in progress is aborted and reports not done. In release 1.4 an abort in the drain takes effect when the drain completes (see Memory BIST). The start register is cleared by ``trst_n`` even while ``tck`` is stopped.
 
-After a core reset, and after every BIST run (finished or aborted), the block writes every record as closed before it accepts an event. This takes 256 cycles, during which ``cli_ready`` and ``exc_ready`` stay low and the STATUS register shows the initialisation. An event that arrives in the first cycle after ``cli_ready`` or ``exc_ready`` rises is accepted normally. No exchange answer from before a reset can reach an order made after it.
+After a core reset, and after every BIST run (finished or aborted), the block writes every record as closed before it accepts an event. This takes 256 cycles, during which ``cli_ready`` and ``exc_ready`` stay low and the STATUS register shows the initialisation. After a core reset the links reopen 259 or 260 ``core_clk`` cycles after ``core_rst_n`` is released, the reset synchronizer giving the spread of one cycle. An event that arrives in the first cycle after ``cli_ready`` or ``exc_ready`` rises is accepted normally. No exchange answer from before a reset can reach an order made after it.
 
 Market-data pass-through
 ========================
 
-``md_out_valid`` and ``md_out_data`` repeat ``md_in_valid`` and ``md_in_data`` exactly two ``core_clk`` cycles later, with no back-pressure. The data stages load only when the valid bit entering them is high, so ``md_out_data`` holds its last valid value while ``md_out_valid`` is low. From the first ``core_clk`` edge of a core reset until it ends, ``md_out_valid`` is low.
+``md_out_valid`` and ``md_out_data`` repeat ``md_in_valid`` and ``md_in_data`` exactly two ``core_clk`` cycles later, with no back-pressure. The data stages load only when the valid bit entering them is high, so ``md_out_data`` holds its last valid value while ``md_out_valid`` is low, except that a beat in the first stage when a core reset begins reaches ``md_out_data`` with ``md_out_valid`` low. From the first ``core_clk`` edge of a core reset until it ends, ``md_out_valid`` is low.
 
 Register ring
 =============
@@ -516,7 +520,7 @@ The node's address is 0x2A in releases 1.0 to 1.2. From release 1.3 it is 0x2A e
 
 ``ring_node_select`` is static. The chip ties each instance's select to its own value with tie cells, and it must never change while ``ring_rst_n`` is high. The select is not registered, and the node compares each arriving frame against the address that the select gives in that cycle. After a ring reset the node takes a request to its address from the first ``ring_clk`` cycle in which its reset synchronizer has released it, exactly as it does at 0x2A in release 1.2, and every frame for another address passes through.
 
-A frame that is not a request to this node (another address, or the response bit set) leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A request to this node is taken off the ring and performed in the core domain through a four-phase handshake. Its response, the same frame with the response bit set and, for a read, the register's value in the data field, leaves on ``ring_out`` in the first cycle after completion in which no frame is forwarded. A request that arrives while another is being performed is answered at once, in place, with the response and error bits set and the data unchanged. A request's round trip is 2 to 4 ``ring_clk`` cycles plus 3 to 4 ``core_clk`` cycles.
+A frame that is not a request to this node (another address, or the response bit set) leaves on ``ring_out`` one ``ring_clk`` cycle after it arrived, unchanged. A request to this node is taken off the ring and performed in the core domain through a four-phase handshake. Its response, the same frame with the response bit set and, for a read, the register's value in the data field, leaves on ``ring_out`` in the first cycle after completion in which no frame is forwarded. A request is being performed from the cycle in which the node takes it until its response leaves on ``ring_out``. A request that arrives while another is being performed is answered at once, in place, with the response and error bits set and the data unchanged. A request's round trip is 2 to 4 ``ring_clk`` cycles plus 3 to 4 ``core_clk`` cycles.
 
 Registers
 =========
@@ -629,7 +633,7 @@ The controller, the instruction shift stage, the data shift register and ``tdo``
      - unchanged
      - unchanged
 
-``trst_n`` low sets the instruction register to IDCODE and clears the start bit at once, with or without ``tck``, and the mask at the next falling edge. A value written by Update-IR is in force for a Capture-DR that follows at once, and one written by Update-DR for a Capture-DR reached straight through Select-DR-Scan. The core takes the start bit through a two-flop synchronizer on ``core_clk``, so a run begins, and ``cli_ready`` and ``exc_ready`` fall, a few ``core_clk`` cycles after the falling edge in Update-DR, never before it. A ``trst_n`` pulse between the rising edge that enters Update-DR and the falling edge that follows leaves the start bit at 0, so no run begins. Release 1.0 wrote these registers on the rising edge that enters Update-IR or Update-DR, half a ``tck`` period earlier; release 1.1 writes them as above.
+``trst_n`` low sets the instruction register to IDCODE and clears the start bit at once, with or without ``tck``, and the mask at the next falling edge. A value written by Update-IR is in force for a Capture-DR that follows at once, and one written by Update-DR for a Capture-DR reached straight through Select-DR-Scan. The core takes the start bit through a two-flop synchronizer on ``core_clk``, so a run begins, and ``cli_ready`` and ``exc_ready`` fall, 6 or 7 ``core_clk`` cycles after the falling edge in Update-DR, never before it. A ``trst_n`` pulse between the rising edge that enters Update-DR and the falling edge that follows leaves the start bit at 0, so no run begins. Release 1.0 wrote these registers on the rising edge that enters Update-IR or Update-DR, half a ``tck`` period earlier; release 1.1 writes them as above.
 
 ``tdo`` changes on the rising edge of ``tck`` in every release. Its output budget is half the ``tck`` period, and a value launched on the falling edge would reach the chip's capturing edge with none of it left, so a chip's TAP retimes ``tdo`` onto the falling edge.
 
@@ -657,7 +661,11 @@ The 13 macros are numbered as below. Group A runs first, then group B, each macr
      - record banks 0 to 3 (256 x 128)
      - B
 
-A run starts when the start bit is written from 0 to 1. The core then stops accepting events (in releases 2.0, 1.4 and 2.1, after the second beat of a cancel-replace whose first beat it has taken), lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). The run takes 10,240 cycles for both groups, plus the drain and about 30 cycles of overhead; a group with no selected macro is skipped. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. Done and fail bits stay until the start bit is written to 0, which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. In releases 1.4 and 2.1 a clear of the start bit in the drain is seen only when the drain is complete, so the run then ends as an abort with the core idle. The mask must not change while the start bit is 1.
+A run starts when the start bit is written from 0 to 1. The core then stops accepting events (in releases 2.0, 1.4 and 2.1, after the second beat of a cancel-replace whose first beat it has taken, a wait for ``cli_ready`` alone: ``exc_ready`` falls when the run starts, whatever the client link's state), lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). Each group's March elements take 5,120 cycles, and a group with no selected macro is skipped. On an idle block the links reopen 5,395 or 5,396 ``core_clk`` cycles after the falling edge in Update-DR for one group, and 10,515 or 10,516 for both, the record initialisation included. A drain that waits for events in flight adds its own length. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. A run leaves ``CONTROL``, the counters, ``OCCUPANCY_MAX`` and ``FORWARD_MAX`` unchanged, and ``OCCUPANCY`` falls to 0. Done and fail bits stay until the start bit is written to 0, or until a core reset, either of which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. In releases 1.4 and 2.1 a clear of the start bit in the drain is seen only when the drain is complete, so the run then ends as an abort with the core idle. The mask must not change while the start bit is 1.
+
+Running (``STATUS`` bit 1, ``BIST_STATUS`` bit 26) is set from the start of the drain through the March elements and the flush, and falls about four ``core_clk`` cycles after done and fail are set, as the record initialisation (``STATUS`` bit 0) begins. The 27 status bits cross to ``tck`` one by one, so a read while done and fail are changing can show a done bit without its fail bit. Done and fail are valid in a ``BIST_STATUS`` read that shows running 0.
+
+A core reset stops a run and clears done and fail, and after it a run starts only once the start bit has been seen at 0. A run that a core reset stops does not start again while start stays 1, and a start bit written to 1 while ``core_rst_n`` is asserted starts no run, while ``BIST_CTRL`` reads start 1 and ``BIST_STATUS`` reads 0. Start must therefore be written from 0 to 1 with the core out of reset.
 
 Cancel-replace across a BIST run
 --------------------------------

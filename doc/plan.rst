@@ -220,7 +220,7 @@ Hazard rules
 4. Only the client pipeline allocates slots. Each pipeline reserves the free way's valid bit in stage 1. A duplicate found in stage 2 releases its way in stage 2, so an event right behind it never matches the refused way. Any other refusal releases in stage 5.
 5. The back-pointer bank has one port and no write mask. Where no other way of its set is valid or reserved, an ack writes the whole word at once in stage 1 without reading it, and cancels any queued write to the same set, including one still being merged in stage 2. Otherwise the merged write waits in a two-entry queue and is done in a stage-1 cycle without a back-pointer read. Later lookups of the same set take the queued word. With the queue full, stage 1 takes a bubble.
 6. A cancel-replace takes one record operation a beat. Its second beat waits in stage 1 until the first beat is applied, so that it takes the lowest free way as the order of events gives it. The first beat marks the original order ``REPLACE_PENDING`` and leaves a context register in the client pipeline (result, slot, sequence number, cross-pointer and 40 bits of the ID). The second beat inserts the new order and, in stage 5, either writes it as ``REPLACE_NEW`` with its link to the original, or, when the new order is refused, restores the original in its own record operation. A replace ack makes the new order live and releases the original's client and exchange entries through the link. A replace reject closes the new order and sends an internal restore event for the original back into stage 1 of the exchange pipeline, ahead of the link. One reject is in flight at a time, and a client event on the original waits for the restore or reads the original as restored.
-7. A final fill of an order with a cancel or cancel-replace outstanding keeps its slot allocated (``FILLED_HELD``) until the answer arrives, so the answer never reaches a newer order in that slot. Its exchange pointer is parked in a four-entry table, so that a later replace ack cannot release an exchange entry that a newer ack has taken. With all four places in use, the entry stays valid until the answer, and an ack that reuses that exchange ID in the meantime is refused as a duplicate.
+7. A final fill of an order with a cancel or cancel-replace outstanding keeps its slot allocated (``FILLED_HELD``) until the answer arrives, so the answer never reaches a newer order in that slot. A cancel-pending order releases its exchange entry at once. The original of a cancel-replace has its exchange pointer parked in a four-entry table, so that a later replace ack cannot release an exchange entry that a newer ack has taken. With all four places in use, a fifth original keeps its entry valid until the answer, and an ack that reuses that exchange ID in the meantime is refused as a duplicate.
 8. An ack whose exchange set is full takes an entry of a 16-entry overflow table, searched in stage 2 alongside the set. With about 256 live orders, a mean of one a set, the Erlang loss formula gives (1/24) / (1 + 1 + 1/2 + 1/6 + 1/24) = 1.5% of acks into a full set, so about four entries are in use on average.
 
 The protocol and these rules were model-checked before the pipeline RTL was finished. The models, their sizes and findings are described in the document *Jewelwing-OST protocol models*.
@@ -228,7 +228,7 @@ The protocol and these rules were model-checked before the pipeline RTL was fini
 Throughput
 ==========
 
-The sustained workload keeps both links valid every cycle and holds about 256 live orders. In 100 orders, 70 are cancelled, 20 are filled (one or two fills, 1.5 on average) and 10 are replaced once and then cancelled.
+The sustained workload keeps both links valid every cycle and holds about 256 live orders. The exchange answers each report in the order of the reports, behind the answers already queued, so an answer is transferred 1 to about 220 ``core_clk`` cycles after its report, about 120 on average (workload run, seed 1, release 1.4's RTL at 1.176 ns: 1 to 216, mean 120.5; at 1.000 ns on release 2.1's: 1 to 251, mean 112.9). In 100 orders, 70 are cancelled, 20 are filled (one or two fills, 1.5 on average) and 10 are replaced once and then cancelled.
 
 .. list-table::
    :header-rows: 1

@@ -154,8 +154,8 @@ check-floorplan:
 
 include flow/ir.mk
 include flow/reports.mk flow/clocks.mk flow/handoff.mk flow/picture.mk tools/svf.mk
-include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk eco/pairs.mk tools/pairs.mk
-include grade/grade.mk tools/grade.mk grade/pairs_1g.mk grade/pairs_1g_bench.mk tools/pairs_1g.mk
+include eco/eco.mk tools/eco.mk eco/spare.mk eco/spare_check.mk eco/ring.mk tools/ring.mk
+include grade/grade.mk tools/grade.mk mend/mend.mk
 
 picture:
 	DEF=$(lastword $(sort $(wildcard $(RESULTS_DIR)/[0-9]_*.def) $(wildcard $(RESULTS_DIR)/final.def))) \
@@ -210,55 +210,27 @@ equiv-layout: $(RESULTS_DIR)/2_place.odb
 
 include model/murphi/model.mk
 
-# The function checks of release 1.0 and of the patched copies of releases 1.1,
-# 1.3, 1.4, 2.0 and 2.1 run side by side, then the other checks one by one.
-# The last line names what ran, since a failure stops make before it.
+# The function checks of releases 1.5 and 2.2 run side by side, then the other
+# checks one by one. The last line names what ran, since a failure stops make
+# before it.
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
-CI_FUNCTION = ci-function ci-eco-function ci-ring-function ci-pairs-function ci-1g-function ci-1g-pairs-function
-CI_STEPS = 1g-equiv eco-tap-rtl ring-bench pairs-bench 1g-pairs-bench spare-check-cases place gate check-floorplan \
-  scan-check equiv-layout
+CI_FUNCTION = ci-mend-function ci-1g-mend-function
+CI_STEPS = 1g-equiv mend-tests spare-check-cases mend-placed-checks mend-equiv-layout
 .PHONY: $(CI_FUNCTION)
 ci:
-	$(MAKE) -j6 $(CI_FUNCTION)
+	$(MAKE) -j2 $(CI_FUNCTION)
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
-	$(SIGNOFF) run signoff/ost.toml --early $(RESULTS_DIR)/2_place.def --out build/ci/early
-	@echo "ci: passed $(words $(CI_FUNCTION) $(CI_STEPS) early) steps: $(CI_FUNCTION) $(CI_STEPS) early"
+	@echo "ci: passed $(words $(CI_FUNCTION) $(CI_STEPS)) steps: $(CI_FUNCTION) $(CI_STEPS)"
 
-ci-function:
+define ci_function
+ci-$(1)-function: $(1)-src
 	@mkdir -p build/ci
-	$(SIGNOFF) run signoff/ost.toml --only $(FUNCTION_CHECKS) --out build/ci/function > build/ci/function.log 2>&1 \
-	  || { cat build/ci/function.log; exit 1; }
-	cat build/ci/function.log
-
-ci-eco-function: eco-src
-	@mkdir -p build/ci
-	$(SIGNOFF) run signoff/ost_tap.toml --only $(FUNCTION_CHECKS) --out build/ci/eco_function > build/ci/eco_function.log 2>&1 \
-	  || { cat build/ci/eco_function.log; exit 1; }
-	cat build/ci/eco_function.log
-
-ci-ring-function: ring-src
-	@mkdir -p build/ci
-	$(SIGNOFF) run signoff/ost_ring.toml --only $(FUNCTION_CHECKS) --out build/ci/ring_function > build/ci/ring_function.log 2>&1 \
-	  || { cat build/ci/ring_function.log; exit 1; }
-	cat build/ci/ring_function.log
-
-ci-pairs-function: pairs-src
-	@mkdir -p build/ci
-	$(SIGNOFF) run signoff/ost_pairs.toml --only $(FUNCTION_CHECKS) --out build/ci/pairs_function > build/ci/pairs_function.log 2>&1 \
-	  || { cat build/ci/pairs_function.log; exit 1; }
-	cat build/ci/pairs_function.log
-
-ci-1g-function: 1g-src
-	@mkdir -p build/ci
-	$(SIGNOFF) run signoff/ost_1g.toml --only $(FUNCTION_CHECKS) --out build/ci/1g_function > build/ci/1g_function.log 2>&1 \
-	  || { cat build/ci/1g_function.log; exit 1; }
-	cat build/ci/1g_function.log
-
-ci-1g-pairs-function: 1g-pairs-src
-	@mkdir -p build/ci
-	$(SIGNOFF) run signoff/ost_1g_pairs.toml --only $(FUNCTION_CHECKS) --out build/ci/1g_pairs_function \
-	  > build/ci/1g_pairs_function.log 2>&1 || { cat build/ci/1g_pairs_function.log; exit 1; }
-	cat build/ci/1g_pairs_function.log
+	$$(SIGNOFF) run $(2) --only $$(FUNCTION_CHECKS) --out build/ci/$(1)_function > build/ci/$(1)_function.log 2>&1 \
+	  || { cat build/ci/$(1)_function.log; exit 1; }
+	cat build/ci/$(1)_function.log
+endef
+$(eval $(call ci_function,mend,signoff/ost_mend.toml))
+$(eval $(call ci_function,1g-mend,signoff/ost_1g_mend.toml))
 
 clean-pnr:
 	rm -rf $(RESULTS_DIR)

@@ -1,10 +1,11 @@
 # Release 2.0, the 1 GHz grade: release 1.3's function, laid out anew from
 # synthesis in release 1.3's outline and pins with core_clk at 1.000 ns.
 # make GRADE=1g includes this file after flow/settings.mk; what it leaves
-# unset is release 1.0's setting.
+# unset is release 1.0's setting. Releases 1.5 and 2.2 are laid out with it
+# too, each with its own folder, constraints and pins (mend/mend.mk).
 G1_DIR = build/1g
 NETLIST = $(G1_DIR)/synth/ost.v
-SDC_FILE = constraints/1g/func.sdc
+SDC_FILE = $(G1_SDC)
 RESULTS_DIR = $(G1_DIR)/pnr
 export SCAN_DIR = $(G1_DIR)/scan
 

@@ -1,9 +1,17 @@
 # release 2.0: the 1 GHz grade of release 1.3, laid out anew from synthesis in
 # release 1.3's outline and pins (flow/settings_1g.mk, constraints/1g)
+# A later release laid out anew runs these recipes with its own folder,
+# patches, constraints, configuration and identification code on the command
+# line (mend/mend.mk).
 G1_DIR = build/1g
 G1_SRC = $(G1_DIR)/src
 G1_SYNTH_DIR = $(G1_DIR)/synth
-G1_SDC = constraints/1g/func.sdc
+G1_CONSTRAINTS = constraints/1g
+G1_SDC = $(G1_CONSTRAINTS)/func.sdc
+G1_CONFIG = signoff/ost_1g.toml
+G1_LIMITS = signoff/ost_1g.limits.toml
+G1_IDCODE = 0x20057001
+G1_SVF_CLOCK = grade/svf_core_1g.sv svf_core_1g
 # The clock and flow of design.json, then the rtl changes: the counters take
 # the report transfer last (every register kept), and the client link stays
 # open for the second beat of a cancel-replace (one register added).
@@ -101,7 +109,7 @@ G1_SCAN = SCAN_CHAINS=$(G1_DIR)/scan/chains.json SCAN_OUT=$(G1_DIR)/scan_procedu
 G1_SPARE_CHECK = SPARE_DEF=$(G1_SPARE_PNR)/final.def SPARE_CHAINS=$(G1_DIR)/scan/chains.json \
   SPARE_LIST=$(G1_HANDOFF)/ost_spares.tsv SPARE_CHECK_DIR=$(G1_DIR)/spare_check SPARE_LIST_DIR=$(G1_DIR)/list_check
 G1_VIEWS = GRADE=1g RESULTS_DIR=$(G1_SPARE_PNR) HANDOFF=$(G1_HANDOFF) HANDOFF_VIEWS=$(G1_HANDOFF) \
-  VIEWS_RUN=$(G1_DIR)/views_session HANDOFF_CHECK=$(G1_DIR)/handoff_check SVF_IDCODE=0x20057001 \
+  VIEWS_RUN=$(G1_DIR)/views_session HANDOFF_CHECK=$(G1_DIR)/handoff_check SVF_IDCODE=$(G1_IDCODE) \
   $(G1_SPARE_CHECK) $(G1_SCAN)
 .PHONY: 1g-views 1g-signoff 1g-checks 1g-ir-check 1g-scan-sim
 1g-views:
@@ -114,20 +122,20 @@ $(G1_DIR)/views.done: $(G1_SPARE_PNR)/final.gds
 	touch $@
 
 # The whole sign-off of release 2.0, then the project's own checks of its layout.
-G1_SIGNOFF = build/signoff/ost_1g
+G1_SIGNOFF = build/signoff/$(basename $(notdir $(G1_CONFIG)))
 G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1_SYNTH_DIR)/ost.v \
   NETLIST=$(G1_SYNTH_DIR)/ost.v XPROP_DESIGN=$(G1_SRC)/design.json \
   XPROP_SELECTS="$(foreach value,0 1 2 3,ring_node_select=$(value))" \
   SCAN_DB=$(G1_SPARE_PNR)/final.odb SCAN_NETLIST=$(G1_DIR)/scan/ost_final.v SCAN_PROCEDURE=$(G1_HANDOFF)/ost_scan.json \
-  IR_DIR=$(G1_DIR)/ir IR_POWER=$(G1_DIR)/ir/instances.tsv IR_LIMITS=signoff/ost_1g.limits.toml \
+  IR_DIR=$(G1_DIR)/ir IR_POWER=$(G1_DIR)/ir/instances.tsv IR_LIMITS=$(G1_LIMITS) \
   FLOORPLAN_DEF=$(G1_PNR)/2_place.def \
   CLOCKS_DIR=$(G1_DIR)/reports/clocks CLOCKS_UNBUILT_DB=$(G1_PNR)/2_place.odb CLOCKS_TIED_OFF='$(SPARE_PREFIX)*' \
   SVF_DIR=$(G1_DIR)/svf SVF_NETLIST=$(G1_HANDOFF)/ost.v SVF_OLD_NETLIST=$(SPARE_HANDOFF)/ost.v \
-  SVF_CLOCK="grade/svf_core_1g.sv svf_core_1g" \
+  SVF_CLOCK="$(G1_SVF_CLOCK)" \
   SIGNOFF_TIMING=$(G1_SIGNOFF)/timing PATHS_DIR=$(G1_DIR)/reports/signoff_paths \
   SLVT_REPORT=$(G1_SPARE_PNR)/logs/3_final_func.rpt
 1g-signoff: 1g-views
-	$(SIGNOFF) run signoff/ost_1g.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run $(G1_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) 1g-checks
 
 # The SVF replay also runs release 1.2's hand-off netlist, which must fail the
@@ -140,6 +148,15 @@ G1_OWN = $(G1_VIEWS) HANDOFF_REPORT=$(G1_SIGNOFF)/report.json SYNTH_NETLIST=$(G1
 	$(MAKE) $(G1_OWN) svf views-check
 	$(MAKE) -j4 $(G1_OWN) handoff-timing
 	$(MAKE) $(G1_OWN) signoff-paths
+
+# The placed layout's checks that CI runs: the placement gate, the floorplan
+# rules, the chains and early sign-off.
+G1_PLACED = GRADE=1g $(G1_SCAN) SCAN_DB=$(G1_PNR)/2_place.odb SCAN_NETLIST=$(G1_DIR)/scan/ost_scan.v \
+  FLOORPLAN_DEF=$(G1_PNR)/2_place.def
+.PHONY: 1g-placed-checks
+1g-placed-checks: 1g-place
+	$(MAKE) $(G1_PLACED) gate check-floorplan scan-check
+	$(SIGNOFF) run $(G1_CONFIG) --early $(G1_PNR)/2_place.def --out $(G1_DIR)/early
 
 # single own checks of the grade, for sign-off's planted faults
 1g-ir-check:

@@ -187,7 +187,7 @@ def reset_sync_ports(design):
     for name in design["files"]:
         text = (ROOT / name).read_text()
         for instance, body in re.findall(r"^\s*reset_sync\s+(\w+)\s*\((.*?)\);", text, re.M | re.S):
-            port = re.search(r"\.reset_n_in\s*\((\w+)\)", body)
+            port = re.search(r"\.reset_n_in\s*\(\s*([^()]*?)\s*\)", body)
             if port:
                 ports[instance] = port.group(1)
     return ports

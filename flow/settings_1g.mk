@@ -10,7 +10,7 @@ RESULTS_DIR = $(G1_DIR)/pnr
 export SCAN_DIR = $(G1_DIR)/scan
 
 # every pin at release 1.3's place, layer and shape
-export PINS_DEF = build/ring/pnr/final.def
+export PINS_DEF = $(G1_PINS_DEF)
 
 # Release 1.1's falling-edge TAP update stage stays off the chains, as in
 # releases 1.1 to 1.3.

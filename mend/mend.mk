@@ -11,7 +11,7 @@ MEND_1G_PATCHES = $(MEND_BASE) grade/clock_1g.patch grade/counters.patch mend/te
 # Release 1.3's pins stand in mend/pins_1_3.def, so that neither release
 # needs the earlier layouts (make mend-pins writes the file again).
 MEND_PINS = mend/pins_1_3.def
-MEND_COMMON = G1_PINS_DEF=$(MEND_PINS) PINS_DEF=$(MEND_PINS)
+MEND_COMMON = G1_PINS_DEF=$(MEND_PINS)
 MEND_VARS = $(MEND_COMMON) G1_DIR=build/mend G1_PATCHES="$(MEND_PATCHES)" G1_CONSTRAINTS=constraints \
   G1_CONFIG=signoff/ost_mend.toml G1_LIMITS=signoff/ost.limits.toml G1_IDCODE=0x40057001 G1_SVF_CLOCK=
 MEND_1G_VARS = $(MEND_COMMON) G1_DIR=build/1g_mend G1_PATCHES="$(MEND_1G_PATCHES)" \

@@ -156,6 +156,10 @@ proc offset {side} {
   if {$own eq $theirs} {
     return [list 0.0 ""]
   }
+  # a later reference arrival moves an input's data later, which costs setup and gives hold
+  if {$side eq "hold"} {
+    set sign [expr {-$sign}]
+  }
   set own_arrival [arrival $own $clock $side]
   set their_arrival [arrival $theirs $clock $side]
   if {$own_arrival eq "" || $their_arrival eq ""} {
@@ -172,7 +176,18 @@ foreach side {setup hold} {
   set value [dict get $worst $side]
   set target [dict get $expected $mode $corner $side]
   lassign [offset $side] shift note
-  set gap [expr {abs($value - $shift - $target)}]
+  set judged [expr {$value - $shift}]
+  # The worst port path, counted from sign-off's register, may no longer be the worst path, so
+  # it is judged with the worst path between registers, which both count alike.
+  if {$note ne ""} {
+    set inner [lindex [find_timing_paths -from [all_registers] -to [all_registers] \
+      -path_delay [expr {$side eq "setup" ? "max" : "min"}] -group_path_count 1 -sort_by_slack] 0]
+    if {$inner ne ""} {
+      puts "handoff-timing: worst $side path between registers [get_property $inner slack]"
+      set judged [expr {min($judged, [get_property $inner slack])}]
+    }
+  }
+  set gap [expr {abs($judged - $target)}]
   if {$gap > $tolerance} {
     set verdict FAIL
   }

@@ -131,7 +131,7 @@ Clocks and resets
 
 The top's clock must reach each pin with no more skew to the neighbouring blocks' registers than the chip's own budget allows, counting the block's mean insertion delay above.
 
-Each reset is active low and may be asserted at any time. It is released in step with its clock inside the block. The chip must hold ``scan_mode`` and ``scan_en`` low in functional use, and hold ``scan_in`` low whenever ``scan_en`` is low. ``trst_n`` must be low at power-up.
+Each reset is active low and may be asserted at any time. It is released in step with its clock inside the block. The chip must hold ``scan_mode`` and ``scan_en`` low in functional use, and hold ``scan_in`` low whenever ``scan_en`` is low. ``trst_n`` must be low at power-up. In releases 1.5 and 2.2 all three resets must be low together at power-up, which clears the epoch of the sequence numbers (*Jewelwing-OST interface*, Slots and handles), and should not be low together at any other time, since that clears it again.
 
 TAP
 ===
@@ -371,6 +371,34 @@ Bit 4 of ``ID`` and bit 31 of IDCODE mark the 1 GHz grade from release 2.1 on. R
 One spare scan flop (``u_mbist.settled_q``) joins chain 7 after ``u_mbist.wait_q[0]``, so release 2.1 has its own chain description, scan procedure and STIL file (``ost_scan.json``, ``ost_scan.stil``), and patterns of release 2.0 do not apply to it. Its ``ost_bist.svf`` holds release 2.0's 16 tests with the IDCODE test against 0xA0057001 and serves 1 GHz and below (its header and waits are sized for 850 MHz, so at 1 GHz each wait is longer than the run needs), and its spare list marks the 11 spares in use.
 
 Software may start and abort BIST while cancel-replaces are being sent, and may clear the client stream enable between the two beats: release 2.1 takes the second beat first, and the software rule of release 2.0 is withdrawn for it. As in release 1.4, an abort in the drain, by the start bit or by ``trst_n``, waits until the drain completes, so a missing second beat or ``rpt_ready`` held low keeps the block in the drain, with the links shut, until the beat is taken and the reports have left, or until a core reset. A start bit cleared and set again before the drain completes is never seen. The March begins one cycle later than in release 2.0.
+
+Releases 1.5 and 2.2
+====================
+
+Releases 1.5 and 2.2 are releases 1.4 and 2.1 with six faults at the ports and crossings mended in the RTL, each laid out anew from synthesis in release 1.3's outline and pins: release 1.5 at 850 MHz with the constraints of ``constraints/``, release 2.2 at 1 GHz with those of ``constraints/1g``. Both drop into the chip where release 1.3 sits: the LEF's pins, the pin order and every pin's place, layer and shape are release 1.3's, which sign-off's frozen check holds. Their views stand in ``build/mend/handoff/`` and ``build/1g_mend/handoff/`` with the same file names, written by ``make mend-views`` and ``make 1g-mend-views`` by the same recipe as release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - identification
+     - release 1.5
+     - release 2.2
+   * - ``ID`` register (ring register 0)
+     - 0x4F535404
+     - 0x4F535414
+   * - TAP IDCODE
+     - 0x40057001 (version 4)
+     - 0xC0057001 (version 12)
+
+What the chip and its software see differently (*Jewelwing-OST interface*, Where requests meet, Slots and handles, Reset and TAP):
+
+* An ack into an exchange set with no free way waits on the exchange link until the events ahead of it have been applied, and a fill or ack waits a cycle behind an ack of its set, so the exchange link is ready in fewer cycles where acks crowd into full sets.
+* Exchange events on the original of a cancel-replace wait from the first beat until the second beat has been applied, so a client that holds back a second beat also holds back the exchange link's events on that original.
+* Sequence numbers carry an epoch in bit 5 and count 32 orders in bits 4:0. An answer to an order made before the last core reset or BIST run is reported ``STALE``.
+* A ring access that the core performed before a core reset returns the value read then, and a write is not repeated after the reset.
+* An IR scan paused in Pause-IR goes on where it stopped.
+
+Both releases are new layouts, so each has its own chain description, scan procedure and STIL file, and patterns of earlier releases do not apply. Each ``ost_bist.svf`` holds release 1.3's 16 tests with the IDCODE test against its own value, and each spare list holds release 1.2's 71 groups, all free.
 
 Scan
 ====

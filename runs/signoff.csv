@@ -31,6 +31,22 @@ ost_1g,setup_slack_ns,0.019994
 ost_1g,synth_cells,47826
 ost_1g,timed_endpoints,88246
 ost_1g,wire_length_um,641593
+ost_1g_mend,bench_bist_cycles,10310
+ost_1g_mend,bench_events_per_cycle,1.52
+ost_1g_mend,bench_fill_latency_cycles,7
+ost_1g_mend,cell_area_um2,9190.61
+ost_1g_mend,core_area_um2,36724.3
+ost_1g_mend,die_area_um2,38446.8
+ost_1g_mend,excepted_endpoints,15804
+ost_1g_mend,exceptions,38
+ost_1g_mend,hold_slack_ns,0.012758
+ost_1g_mend,max_delays_ns,56
+ost_1g_mend,period_ns,1
+ost_1g_mend,power_mw,107.482
+ost_1g_mend,setup_slack_ns,0.036321
+ost_1g_mend,synth_cells,47740
+ost_1g_mend,timed_endpoints,88676
+ost_1g_mend,wire_length_um,652828
 ost_1g_pairs,bench_bist_cycles,10310
 ost_1g_pairs,bench_events_per_cycle,1.534
 ost_1g_pairs,bench_fill_latency_cycles,7
@@ -47,6 +63,22 @@ ost_1g_pairs,setup_slack_ns,0.019799
 ost_1g_pairs,synth_cells,48217
 ost_1g_pairs,timed_endpoints,88254
 ost_1g_pairs,wire_length_um,641771
+ost_mend,bench_bist_cycles,10298
+ost_mend,bench_events_per_cycle,1.512
+ost_mend,bench_fill_latency_cycles,7
+ost_mend,cell_area_um2,9098.18
+ost_mend,core_area_um2,36724.3
+ost_mend,die_area_um2,38446.8
+ost_mend,excepted_endpoints,15964
+ost_mend,exceptions,38
+ost_mend,hold_slack_ns,0.012723
+ost_mend,max_delays_ns,56.176
+ost_mend,period_ns,1.176
+ost_mend,power_mw,90.6397
+ost_mend,setup_slack_ns,0.064807
+ost_mend,synth_cells,48789
+ost_mend,timed_endpoints,88996
+ost_mend,wire_length_um,626969
 ost_pairs,bench_bist_cycles,10298
 ost_pairs,bench_events_per_cycle,1.515
 ost_pairs,bench_fill_latency_cycles,7

@@ -181,10 +181,21 @@ over the core without fill.
      - 0
      - 21,204 (58%)
      - ``ost_pairs``: whole run with ``--record`` passes every check but frozen and goals, failed on the configuration alone, then both alone pass (+48.3 / +12.2 ps); release run at c642ab5 in a clean checkout SIGNOFF PASS, 31 passed, both faults caught, record 18 of 18; whole runs of ``ost_ring``, ``ost_spare`` and ``ost_tap`` there SIGNOFF PASS
+   * - `018 <018-releases-1.5-2.2.rst>`_
+     - 3fe73e3
+     - releases 1.5 and 2.2, six faults at the ports and crossings mended: new layouts from synthesis in release 1.3's outline and pins, with spare cells, to GDS
+     - +26.0 (1.5), +15.3 (2.2)
+     - 0
+     - +33.0 / +11.6 (1.5), +30.7 / +10.8 (2.2)
+     - 0
+     - 0
+     - 21,224 (58%), 21,316 (58%)
+     - ``ost_mend``: whole run SIGNOFF PASS, 29 passed (+64.8 / +12.7 ps); ``ost_1g_mend``: whole run SIGNOFF PASS, 29 passed (+36.3 / +12.8 ps); no release run
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.
 Run 012's figure comes from the incremental global route of its 142 tie nets, run 013's from the
 global route of its 26 nets with every other net held, and run 011 reported none. Run 015's global
 route had 62 edges over the reserve and none over the capacity, and run 016's figure comes from the global
-route of its 41 nets with every other net held.
+route of its 41 nets with every other net held. Run 018's global routes had 33 and 42 edges over the
+reserve and none over the capacity.

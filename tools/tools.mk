@@ -18,6 +18,8 @@ SYNTH_REF = gatesyn ref
 # simulator
 SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 SIM_NETLIST_FLAGS = -nospecify
+# the sequence counter has no reset: start it from a random value instead of unknown
+SIM_RANDOM_START = --two-state=random:1 --two-state-module sequence_counter
 
 # place and route
 # PNR runs a Tcl script of OpenROAD commands. PNR_EXE takes the place of OPENROAD_EXE in the stock flow.

@@ -40,7 +40,7 @@ plusargs = ["+period_ns=1"]
 [frozen]
 start = "build/ring/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is laid out anew from synthesis; only the outline and the pins of release 1.3 are kept"
+reason = "release 2.3 is laid out anew from synthesis; only the outline and the pins of release 1.3 are kept"
 
 # own checks of the release, each seen to fail on a planted fault
 [[fault]]

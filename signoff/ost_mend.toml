@@ -40,7 +40,7 @@ plusargs = ["+period_ns=1.176"]
 [frozen]
 start = "build/ring/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 is laid out anew from synthesis; only the outline and the pins of release 1.3 are kept"
+reason = "release 1.6 is laid out anew from synthesis; only the outline and the pins of release 1.3 are kept"
 
 # own checks of the release, each seen to fail on a planted fault
 [[fault]]

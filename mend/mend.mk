@@ -47,13 +47,13 @@ mend-pins:
 MEND_TESTS = index_hazards reset_answers pair_between held_reject tap_pause_ir ring_core_reset
 MEND_1_6_TESTS = restore_order forgotten_answers
 MEND_TEST_DIR = build/mend_tests
-# release:source:period:numbering:tests:verdict; each copy's bench numbers orders
+# release:source:period:numbering:lists of tests joined by +:verdict; each copy's bench numbers orders
 # as its release does (+sequence_counter before 1.5, +sequence_epoch in 1.5 and 2.2)
 MEND_TEST_COPIES = 1.4:$(MEND_TEST_DIR)/1.4/src:1.176:+sequence_counter:MEND_TESTS:FAIL \
   2.1:$(MEND_TEST_DIR)/2.1/src:1:+sequence_counter:MEND_TESTS:FAIL \
   1.5:$(MEND_TEST_DIR)/1.5/src:1.176:+sequence_epoch:MEND_1_6_TESTS:FAIL \
   2.2:$(MEND_TEST_DIR)/2.2/src:1:+sequence_epoch:MEND_1_6_TESTS:FAIL \
-  1.6:build/mend/src:1.176::MEND_TESTS MEND_1_6_TESTS:PASS 2.3:build/1g_mend/src:1::MEND_TESTS MEND_1_6_TESTS:PASS
+  1.6:build/mend/src:1.176::MEND_TESTS+MEND_1_6_TESTS:PASS 2.3:build/1g_mend/src:1::MEND_TESTS+MEND_1_6_TESTS:PASS
 mend_test_list = { echo -DFUNCTIONAL $(CELL_MODELS) | tr ' ' '\n'; $(call eco_bench_list,$(1)/design.json); \
   ls tb/models/*.sv; echo -I$(1)/tb; echo $(1)/tb/ost_tb.sv; }
 .PHONY: mend-tests
@@ -70,7 +70,7 @@ mend-tests: mend-src 1g-mend-src
 	for copy in $(MEND_TEST_COPIES); do \
 	  release=$$(echo $$copy | cut -d: -f1); period=$$(echo $$copy | cut -d: -f3); \
 	  numbering=$$(echo $$copy | cut -d: -f4); expected=$$(echo $$copy | cut -d: -f6); \
-	  tests=$$(for list in $$(echo $$copy | cut -d: -f5); do case $$list in \
+	  tests=$$(for list in $$(echo $$copy | cut -d: -f5 | tr + ' '); do case $$list in \
 	    MEND_TESTS) echo $(MEND_TESTS);; MEND_1_6_TESTS) echo $(MEND_1_6_TESTS);; *) echo "no list $$list" >&2; exit 1;; esac; done); \
 	  test -n "$$tests" || exit 1; \
 	  for test in $$tests; do \

@@ -90,7 +90,7 @@ $(RESULTS_DIR)/4_route.odb: $(RESULTS_DIR)/3_cts.odb $(STAMPS)/route.sum
 # ECO, fill and final database
 finish: $(RESULTS_DIR)/final.odb
 $(STAMPS)/finish.sum: FORCE
-	$(call stamp,$(STAMPS)/route.sum $(FLOW_COMMON) flow/eco.tcl flow/finish.tcl)
+	$(call stamp,$(STAMPS)/route.sum $(FLOW_COMMON) flow/eco.tcl flow/finish.tcl $(if $(ECO_FREE_PORTS),mend/mend.mk))
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/4_route.odb $(STAMPS)/finish.sum
 	INPUT_DB=$< CLOCK_TREE_BUILT=1 $(PNR) flow/eco.tcl > $(LOGS)/5_eco.log 2>&1 || (tail -20 $(LOGS)/5_eco.log; exit 1)
 	INPUT_DB=$(RESULTS_DIR)/5_eco.odb CLOCK_TREE_BUILT=1 $(PNR) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || (tail -20 $(LOGS)/6_finish.log; exit 1)

@@ -19,8 +19,27 @@ write_spef $results/5_eco_routed.spef
 read_spef $results/5_eco_routed.spef
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+
+# Sign-off checks slew and load on nets that case analysis holds constant,
+# which the timer skips, so the ports named here are freed while those are
+# counted and repaired, and held at 0 again after.
+set free_ports {}
+if {[info exists ::env(ECO_FREE_PORTS)]} {
+  set free_ports $::env(ECO_FREE_PORTS)
+}
+proc set_ports_free {free} {
+  foreach name $::free_ports {
+    if {$free} {
+      unset_case_analysis [get_ports $name]
+    } else {
+      set_case_analysis 0 [get_ports $name]
+    }
+  }
+}
+set_ports_free 1
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
+set_ports_free 0
 puts [format "eco: routed setup %.1f, hold %.1f, %d slew and %d capacitance violations" \
   $setup_slack $hold_slack $slew_violations $cap_violations]
 
@@ -94,7 +113,9 @@ if {$clean} {
     set_dont_touch [get_cells [$buffer getName]]
   }
   global_connect
+  set_ports_free 1
   repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+  set_ports_free 0
   # Only ends that miss are repaired, since every changed net is routed again.
   if {$setup_slack < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -14,7 +14,9 @@ MEND_1G_PATCHES = $(MEND_2_2_PATCHES) mend/tests_1_6.patch mend/mends_1_6.patch 
 # Release 1.3's pins stand in mend/pins_1_3.def, so that neither release
 # needs the earlier layouts (make mend-pins writes the file again).
 MEND_PINS = mend/pins_1_3.def
-MEND_COMMON = G1_PINS_DEF=$(MEND_PINS)
+# The ECO stage also repairs the slews of the test ports' nets, which the
+# functional constraints hold constant (flow/eco.tcl).
+MEND_COMMON = G1_PINS_DEF=$(MEND_PINS) ECO_FREE_PORTS="scan_mode scan_en"
 MEND_VARS = $(MEND_COMMON) G1_DIR=build/mend G1_PATCHES="$(MEND_PATCHES)" G1_CONSTRAINTS=constraints \
   G1_CONFIG=signoff/ost_mend.toml G1_LIMITS=signoff/ost.limits.toml G1_IDCODE=0x50057001 G1_SVF_CLOCK=
 MEND_1G_VARS = $(MEND_COMMON) G1_DIR=build/1g_mend G1_PATCHES="$(MEND_1G_PATCHES)" \

@@ -158,7 +158,7 @@ Functional mode
      - The ring node holds the request frame while the request is high. The register file uses its number, write flag and data only in the cycle in which the synchronized request is high and ``acknowledge_q`` is low. The endpoints are ``read_data_q`` (32), ``control_q`` (2), the four counters (128 and their four gate enables), ``occupancy_max_q`` (11 and its gate enable) and ``forward_max_q`` (4).
    * - ``crossings.sdc`` 30 and 31, ``-from [get_cells u_register_file.read_data_q*] -to [get_clocks ring_clk]``
      - 64 of 64
-     - The register file holds ``read_data_q`` while its acknowledge is high, through a core reset too in releases 1.5 and 2.2 (a core reset keeps a high acknowledge until the request falls), and the ring node loads it into ``frame_q`` and ``out_data_q`` (32 each) only when the synchronized acknowledge completes the request.
+     - The register file holds ``read_data_q`` while its acknowledge is high, through a core reset too in releases 1.5, 1.6, 2.2 and 2.3 (a core reset keeps a high acknowledge until the request falls), and the ring node loads it into ``frame_q`` and ``out_data_q`` (32 each) only when the synchronized acknowledge completes the request.
    * - ``crossings.sdc`` 39 and 40, ``-from $lockups``
      - 2 of 2
      - The two lockup latches (``scan_lockup_15_0`` and ``scan_lockup_5_0``, on ``core_clk``) feed the scan inputs of ``u_ring_node.out_data_q[0]`` in ``ring_clk`` and ``u_tap.tdo_q`` in ``tck``. The hop carries data only in shift, where it is timed in full.

@@ -131,7 +131,7 @@ Clocks and resets
 
 The top's clock must reach each pin with no more skew to the neighbouring blocks' registers than the chip's own budget allows, counting the block's mean insertion delay above.
 
-Each reset is active low and may be asserted at any time. It is released in step with its clock inside the block. The chip must hold ``scan_mode`` and ``scan_en`` low in functional use, and hold ``scan_in`` low whenever ``scan_en`` is low. ``trst_n`` must be low at power-up. In releases 1.5 and 2.2 all three resets must be low together at power-up, which clears the epoch of the sequence numbers (*Jewelwing-OST interface*, Slots and handles), and should not be low together at any other time, since that clears it again.
+Each reset is active low and may be asserted at any time. It is released in step with its clock inside the block. The chip must hold ``scan_mode`` and ``scan_en`` low in functional use, and hold ``scan_in`` low whenever ``scan_en`` is low. ``trst_n`` must be low at power-up. In releases 1.6 and 2.3 no reset restarts the sequence counter, so the three resets may be low together at any time (*Jewelwing-OST interface*, Slots and handles). In releases 1.5 and 2.2 all three resets must be low together at power-up, which clears the epoch of the sequence numbers, and should not be low together at any other time, since that clears it again.
 
 TAP
 ===
@@ -375,7 +375,7 @@ Software may start and abort BIST while cancel-replaces are being sent, and may 
 Releases 1.5 and 2.2
 ====================
 
-Releases 1.5 and 2.2 are releases 1.4 and 2.1 with six faults at the ports and crossings mended in the RTL, each laid out anew from synthesis in release 1.3's outline and pins: release 1.5 at 850 MHz with the constraints of ``constraints/``, release 2.2 at 1 GHz with those of ``constraints/1g``. Both drop into the chip where release 1.3 sits: the LEF's pins, the pin order and every pin's place, layer and shape are release 1.3's, which sign-off's frozen check holds. Their views stand in ``build/mend/handoff/`` and ``build/1g_mend/handoff/`` with the same file names, written by ``make mend-views`` and ``make 1g-mend-views`` by the same recipe as release 2.0's.
+Releases 1.5 and 2.2 are releases 1.4 and 2.1 with six faults at the ports and crossings mended in the RTL, each laid out anew from synthesis in release 1.3's outline and pins: release 1.5 at 850 MHz with the constraints of ``constraints/``, release 2.2 at 1 GHz with those of ``constraints/1g``. Both drop into the chip where release 1.3 sits: the LEF's pins, the pin order and every pin's place, layer and shape are release 1.3's, which sign-off's frozen check holds. Their views are written by ``make mend-views`` and ``make 1g-mend-views`` at commit 3fe73e3, by the same recipe as release 2.0's, into ``build/mend/handoff/`` and ``build/1g_mend/handoff/``, where the same targets now write the views of releases 1.6 and 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -393,12 +393,37 @@ Releases 1.5 and 2.2 are releases 1.4 and 2.1 with six faults at the ports and c
 What the chip and its software see differently (*Jewelwing-OST interface*, Where requests meet, Slots and handles, Reset and TAP):
 
 * An ack into an exchange set with no free way waits on the exchange link until the events ahead of it have been applied, and a fill or ack waits a cycle behind an ack of its set, so the exchange link is ready in fewer cycles where acks crowd into full sets.
-* Exchange events on the original of a cancel-replace wait from the first beat until the second beat has been applied, so a client that holds back a second beat also holds back the exchange link's events on that original.
+* Exchange events on the original of a cancel-replace wait from the first beat until the second beat has been applied, so a client that holds back a second beat also holds back the exchange link from the first event on that original on, since the events behind it wait too.
 * Sequence numbers carry an epoch in bit 5 and count 32 orders in bits 4:0. An answer to an order made before the last core reset or BIST run is reported ``STALE``.
 * A ring access that the core performed before a core reset returns the value read then, and a write is not repeated after the reset.
 * An IR scan paused in Pause-IR goes on where it stopped.
 
 Both releases are new layouts, so each has its own chain description, scan procedure and STIL file, and patterns of earlier releases do not apply. Each ``ost_bist.svf`` holds release 1.3's 16 tests with the IDCODE test against its own value, and each spare list holds release 1.2's 71 groups, all free.
+
+Releases 1.6 and 2.3
+====================
+
+Releases 1.6 and 2.3 are releases 1.5 and 2.2 with two more faults mended in the RTL, each laid out anew from synthesis in release 1.3's outline and pins by the same recipes: release 1.6 at 850 MHz with the constraints of ``constraints/``, release 2.3 at 1 GHz with those of ``constraints/1g``. Both drop into the chip where release 1.3 sits, and their views stand in ``build/mend/handoff/`` and ``build/1g_mend/handoff/``, written by ``make mend-views`` and ``make 1g-mend-views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - identification
+     - release 1.6
+     - release 2.3
+   * - ``ID`` register (ring register 0)
+     - 0x4F535405
+     - 0x4F535415
+   * - TAP IDCODE
+     - 0x50057001 (version 5)
+     - 0xD0057001 (version 13)
+
+What the chip and its software see differently from releases 1.5 and 2.2 (*Jewelwing-OST interface*, Slots and handles, Reset and Where requests meet):
+
+* The sequence number is a six-bit count of new orders that no reset restarts, with an arbitrary value at power-up. An answer to an order that a core reset or BIST run made the block forget is reported ``STALE``, whatever resets came since, and a handle differs from those of the 63 new orders before it. In a four-state simulation of the chip the count stays unknown until it is given a value, so the chip's testbench must start ``u_client_pipe.u_sequence.count`` (six flops in the hand-off netlist) at a known or random value.
+* Every exchange event but a fill waits on the exchange link behind a reject until the reject has been applied and a held original that it closes has been freed, so an ack takes the freed way or overflow entry, and an answer with the original's handle is reported ``STALE``.
+
+Each release has its own chain description, scan procedure and STIL file, and patterns of earlier releases do not apply. Each ``ost_bist.svf`` holds release 1.3's 16 tests with the IDCODE test against its own value, and each spare list holds release 1.2's 71 groups, all free.
 
 Scan
 ====
@@ -471,7 +496,7 @@ Known limits
 ============
 
 * ``tdo`` changes on the rising edge of ``tck`` and must be retimed by the chip (see TAP), in every release.
-* A cancel-pending order releases its exchange entry when it is completely filled. At most four originals of a cancel-replace that are completely filled have their exchange entry released at once. A fifth keeps its entry until its answer.
+* A cancel-pending order releases its exchange entry when it is completely filled. At most four originals of a cancel-replace that are completely filled have their exchange entry released at once, and the way or overflow entry of each stays taken until its answer. A fifth keeps its entry until its answer.
 * A stale answer in the four cycles after its slot is reserved again is reported as a state error rather than a stale handle.
 * SRAM timing, power and drop figures are estimates, because the fakeram views have a typical corner and placeholder power.
 * The SVF wait assumes ``core_clk`` at 850 MHz during BIST.

@@ -21,7 +21,7 @@ All link ports are in the ``core_clk`` domain unless stated otherwise. Every inp
      - in
      - 1
      - own
-     - core clock, 850 MHz (1 GHz in release 2.0)
+     - core clock, 850 MHz (1 GHz in releases 2.0, 2.1, 2.2 and 2.3)
    * - ``core_rst_n``
      - in
      - 1
@@ -296,7 +296,7 @@ An order lives in one of 1,024 slots. The client index is four-way set-associati
 
 The exchange index uses the same function on the exchange ID, also with four ways over 256 sets. A new order takes the lowest-numbered free way of its set. An ack whose exchange set has no free way takes the lowest free entry of a 16-entry overflow table, searched alongside every exchange lookup. An ack that finds both full is reported as ``OVERFLOW`` and not applied.
 
-In releases 1.5 and 2.2 the sequence number has two parts. Bits 4:0 count the accepted new orders, the new order of a cancel-replace included, and wrap from 31 to 0. Bit 5 is the epoch. Every core reset and every BIST run, finished or aborted, changes the epoch when the record initialisation that follows it ends, and the count then starts again at 0. A reset that comes while an initialisation is in progress changes the epoch only once. After a reset in which ``core_rst_n``, ``ring_rst_n`` and ``trst_n`` are all low at the same time, as at power-up, the epoch is 0. In earlier releases the sequence number is a six-bit counter that a core reset restarts at 0 and a BIST run leaves unchanged. A handle is ``{slot, sequence}``. An answer is applied only if its slot is allocated and holds that sequence number; otherwise it is reported as ``STALE``.
+In releases 1.6 and 2.3 the sequence number counts the accepted new orders, the new order of a cancel-replace included, and wraps from 63 to 0. No reset restarts it, neither a core reset, nor a reset with ``core_rst_n``, ``ring_rst_n`` and ``trst_n`` low together, and a BIST run leaves it unchanged. Its value at power-up is arbitrary. A new order's handle therefore differs from the handles of the 63 new orders accepted before it, whatever resets and BIST runs came between them. In releases 1.5 and 2.2 bits 4:0 count the accepted new orders and wrap from 31 to 0, and bit 5 is an epoch that changes when the record initialisation after a core reset or BIST run ends, the count then starting again at 0. In earlier releases the sequence number is a six-bit counter that a core reset restarts at 0 and a BIST run leaves unchanged. A handle is ``{slot, sequence}``. An answer is applied only if its slot is allocated and holds that sequence number; otherwise it is reported as ``STALE``.
 
 Order states
 ------------
@@ -444,12 +444,12 @@ The block applies the events of both streams one at a time in some order, and th
 * An ack racing a cancel: the cancel is applied to ``NEW`` and reported ``ERROR STATE``, or to ``LIVE`` and sent, depending on which is applied first.
 * A fill racing a cancel ack: a fill applied after the cancel ack is reported ``ERROR UNKNOWN``.
 * A final fill of an order with a cancel or cancel-replace outstanding holds its slot (``FILLED_HELD``), so the answer can never reach a newer order in that slot.
-* A client event on the original order of a cancel-replace that follows the ``REPLACE_REJECTED`` report finds the original restored (``LIVE``, or closed if it was ``FILLED_HELD``). The block holds such an event until the restore is applied. In releases 1.5 and 2.2 a new order that follows the report also finds a held original closed and freed: its way is free and its client ID is no longer live. In earlier releases a new order transferred up to three cycles after the report can still be refused ``SET_FULL`` or ``DUPLICATE``.
-* In releases 1.5 and 2.2 a cancel-replace is applied when its first beat is applied, with the outcome that the state table gives for the original as it stands then. An exchange event that would change the original after that point, a replace ack or reject of an earlier cancel-replace of it included, waits until the second beat has been applied, so its outcome and its report follow the pair's. In earlier releases such an event can be applied and reported between the beats, ahead of the pair's report.
-* In releases 1.5 and 2.2 an ack or replace ack whose exchange set has no free way waits on the exchange link until every exchange event ahead of it, and any cancel-replace whose second beat the block is already processing, has been applied. An ack is reported ``DUPLICATE`` only if its exchange ID is still live when the ack is applied. A fill or ack waits one cycle behind an ack into the same exchange set, and behind an ack that found its exchange ID live until that ack is applied, and no ack passes such an ack. In earlier releases an ack 1 to 5 cycles behind an event that drops an exchange entry of its set or ID, or behind a refused ack into its set, sees the index as it stood before that event: a live duplicate that is gone, an overflow entry in place of a free way, or ``OVERFLOW`` with entries free.
+* A client event on the original order of a cancel-replace that follows the ``REPLACE_REJECTED`` report finds the original restored (``LIVE``, or closed if it was ``FILLED_HELD``). The block holds such an event until the restore is applied. In releases 1.5, 1.6, 2.2 and 2.3 a new order that follows the report also finds a held original closed and freed: its way is free and its client ID is no longer live. In earlier releases a new order transferred up to three cycles after the report can still be refused ``SET_FULL`` or ``DUPLICATE``.
+* In releases 1.5, 1.6, 2.2 and 2.3 a cancel-replace is applied when its first beat is applied, with the outcome that the state table gives for the original as it stands then. An exchange event that would change the original after that point, a replace ack or reject of an earlier cancel-replace of it included, waits until the second beat has been applied, and the exchange events behind it wait too, so its outcome and its report follow the pair's. In earlier releases such an event can be applied and reported between the beats, ahead of the pair's report.
+* In releases 1.5, 1.6, 2.2 and 2.3 an ack or replace ack whose exchange set has no free way waits on the exchange link until every exchange event ahead of it, and any cancel-replace whose second beat the block is already processing, has been applied. An ack is reported ``DUPLICATE`` only if its exchange ID is still live when the ack is applied. A fill or ack waits one cycle behind an ack into the same exchange set, and behind an ack that found its exchange ID live until that ack is applied, and no ack passes such an ack. In releases 1.6 and 2.3 every exchange event but a fill waits on the exchange link behind a reject until the reject has been applied and, where the reject closes a held original, until the original has been freed, so an ack can take the original's way or overflow entry and is not refused ``DUPLICATE`` for its exchange ID, and an answer with the original's handle is reported ``STALE``. In releases 1.5 and 2.2 an ack up to 11 cycles behind such a reject can be judged before the entry is freed: it takes an overflow entry in place of the free way, or is refused ``OVERFLOW`` or ``DUPLICATE``. An answer with the original's handle 1 to 5 cycles behind the reject is reported ``ERROR STATE`` there, and changes nothing. In earlier releases an ack 1 to 5 cycles behind an event that drops an exchange entry of its set or ID, or behind a refused ack into its set, sees the index as it stood before that event: a live duplicate that is gone, an overflow entry in place of a free way, or ``OVERFLOW`` with entries free.
 * A fill is applied only to the order whose exchange entry it found. A fill of an exchange ID that a refused ack tried to enter is reported ``ERROR UNKNOWN``.
 * The exchange never acks a cancel-replace of an order that it has completely filled.
-* A cancel-pending order releases its exchange entry when it is completely filled. At most four originals of a cancel-replace at a time have their exchange entry released while they are ``FILLED_HELD``. The exchange entry of a fifth held original stays live until its answer, and an ack that reuses its exchange ID before then is reported ``ERROR DUPLICATE``.
+* A cancel-pending order releases its exchange entry when it is completely filled. At most four originals of a cancel-replace at a time have their exchange entry released while they are ``FILLED_HELD``. The way or overflow entry of such an original stays taken until its answer, so an ack into its set takes another entry, or is refused ``OVERFLOW`` with the overflow table full. The exchange entry of a fifth held original stays live until its answer, and an ack that reuses its exchange ID before then is reported ``ERROR DUPLICATE``.
 * An answer with a stale handle whose slot a new order has reserved in the last four cycles may be reported ``ERROR STATE`` instead of ``ERROR STALE``. Neither changes anything.
 
 Throughput and latency
@@ -468,15 +468,15 @@ Each clock domain has its own reset port, asserted asynchronously and released i
    * - reset
      - effect
    * - ``core_rst_n``
-     - Empties both pipelines, the forwarding buffer and the formatter, releases every client and exchange index entry and the overflow table (all orders are forgotten), clears the counters and sets the register file to its reset values, stops a BIST run and clears its done and fail bits, and starts a new epoch of sequence numbers (see Slots and handles; earlier releases restart the sequence counter). ``cli_ready``, ``exc_ready``, ``rpt_valid`` and ``md_out_valid`` are low from the first rising edge of ``core_clk`` after the reset's assertion until it ends, and a report beat waiting at that edge is dropped. A client or exchange beat transferred at that edge is lost with the events in flight. A report beat transferred at that edge has been sent. After the reset a BIST run starts only once the start bit has been seen at 0 (see Memory BIST). In releases 1.5 and 2.2 a ring access that the core performed before the first rising edge of ``core_clk`` after the reset's assertion completes with the value that it read then, and a write is not performed again after the reset, so its register holds its reset value. An access that the core had not yet performed waits and is performed after the reset ends, on the registers' reset values. In earlier releases the read data can change while the ring node takes it, and an access performed shortly before the reset is performed again after it.
+     - Empties both pipelines, the forwarding buffer and the formatter, releases every client and exchange index entry and the overflow table (all orders are forgotten), clears the counters and sets the register file to its reset values, stops a BIST run and clears its done and fail bits, and leaves the sequence counter as it stands in releases 1.6 and 2.3 (see Slots and handles for earlier releases). ``cli_ready``, ``exc_ready``, ``rpt_valid`` and ``md_out_valid`` are low from the first rising edge of ``core_clk`` after the reset's assertion until it ends, and a report beat waiting at that edge is dropped. A client or exchange beat transferred at that edge is lost with the events in flight. A report beat transferred at that edge has been sent. After the reset a BIST run starts only once the start bit has been seen at 0 (see Memory BIST). In releases 1.5, 1.6, 2.2 and 2.3 a ring access that the core performed before the first rising edge of ``core_clk`` after the reset's assertion completes with the value that it read then, and a write is not performed again after the reset, so its register holds its reset value. An access that the core had not yet performed waits and is performed after the reset ends, on the registers' reset values. In earlier releases the read data can change while the ring node takes it, and an access performed shortly before the reset is performed again after it.
    * - ``ring_rst_n``
      - Resets the ring node and the ring side of the register handshake. ``ring_out_valid`` is low. An access whose request the core has not yet taken is lost; one that it has taken completes inside the core, and its response is lost. A frame that arrives while the node is in reset is lost, so on a ring of several instances a node in reset cuts the ring, and a response from an instance before it is lost too.
    * - ``trst_n``
-     - Returns the TAP to Test-Logic-Reset, selects IDCODE and clears the BIST start and mask registers. A BIST run in progress is aborted and reports not done. In release 1.4 an abort in the drain takes effect when the drain completes (see Memory BIST). The start register is cleared by ``trst_n`` even while ``tck`` is stopped.
+     - Returns the TAP to Test-Logic-Reset, selects IDCODE and clears the BIST start and mask registers. A BIST run in progress is aborted and reports not done. In releases 1.4, 1.5, 1.6, 2.1, 2.2 and 2.3 an abort in the drain takes effect when the drain completes (see Memory BIST). The start register is cleared by ``trst_n`` even while ``tck`` is stopped.
 
-After a core reset, and after every BIST run (finished or aborted), the block writes every record as closed before it accepts an event. This takes 256 cycles, during which ``cli_ready`` and ``exc_ready`` stay low and the STATUS register shows the initialisation. After a core reset the links reopen 259 or 260 ``core_clk`` cycles after ``core_rst_n`` is released, the reset synchronizer giving the spread of one cycle. An event that arrives in the first cycle after ``cli_ready`` or ``exc_ready`` rises is accepted normally.
+After a core reset, and after every BIST run (finished or aborted), the block writes every record as closed before it accepts an event. This takes 256 cycles, during which ``cli_ready`` and ``exc_ready`` stay low and the STATUS register shows the initialisation. After a core reset the links reopen 259 or 260 ``core_clk`` cycles after ``core_rst_n`` is released, the reset synchronizer giving the spread of one cycle. A count of cycles after an event, here and under TAP and Memory BIST, is the number of rising edges of ``core_clk`` after the event up to and including the first edge that samples the ready at its new level: for a reopening, the edge of the first possible transfer. An event that arrives in the first cycle after ``cli_ready`` or ``exc_ready`` rises is accepted normally.
 
-In releases 1.5 and 2.2 every order that the block holds was made in the current epoch. An answer to an order made before the last core reset or BIST run, and after the reset or run before it, carries the other epoch bit and is reported ``STALE``, changing nothing. An answer to an order made before both of them carries the current epoch bit again and can reach an order made since, as can an answer to an order that closed in the current epoch once 32 more new orders have been accepted. A reset with all three reset ports low gives this only if the epoch before it was 1. In earlier releases a core reset restarts the sequence counter, so an answer to an order made before the reset can reach an order made after it that took the same handle.
+In releases 1.6 and 2.3 an answer to an order that a core reset or BIST run made the block forget is reported ``STALE`` and changes nothing, whatever the number of core resets and BIST runs since and whichever resets were low together, because the order now in its slot took another sequence number. The only exception is the one that holds without a reset: a handle recurs after 64 new orders (see Slots and handles). In releases 1.5 and 2.2 an answer to an order made before the last two core resets or BIST runs, or before one reset of all three reset ports while the epoch was 0, carries the current epoch bit again and can reach an order made since, as can an answer to an order that closed in the current epoch once 32 more new orders have been accepted. In earlier releases a core reset restarts the sequence counter, so an answer to an order made before the reset can reach an order made after it that took the same handle.
 
 Market-data pass-through
 ========================
@@ -542,13 +542,13 @@ The registers are 32 bits wide, in the core domain. Writes to read-only register
    * - 0
      - ``ID``
      - read
-     - 0x4F535401, 0x4F535402 from release 1.3 (release 2.0 too), 0x4F535403 in release 1.4, 0x4F535412 in release 2.1, 0x4F535404 in release 1.5, 0x4F535414 in release 2.2
+     - 0x4F535401, 0x4F535402 from release 1.3 (release 2.0 too), 0x4F535403 in release 1.4, 0x4F535412 in release 2.1, 0x4F535404 in release 1.5, 0x4F535414 in release 2.2, 0x4F535405 in release 1.6, 0x4F535415 in release 2.3
      - block identifier: bits 31:8 "OST" in ASCII, bits 7:0 the revision
    * - 1
      - ``CONTROL``
      - read, write
      - 0x3
-     - bit 0 client stream enable, bit 1 exchange stream enable; while an enable is 0 the stream's ready is low, except that releases 1.4 and 2.1 still take a due second beat of a cancel-replace
+     - bit 0 client stream enable, bit 1 exchange stream enable; while an enable is 0 the stream's ready is low, except that releases 1.4, 1.5, 1.6, 2.1, 2.2 and 2.3 still take a due second beat of a cancel-replace
    * - 2
      - ``STATUS``
      - read
@@ -605,7 +605,7 @@ The TAP follows IEEE 1149.1 with a four-bit instruction register. Capture-IR loa
      - data register
    * - ``IDCODE``
      - 0b0001 (selected in Test-Logic-Reset)
-     - 32 bits, 0x10057001, 0x20057001 from release 1.3 (version field, bits 31:28, 2; release 2.0 too), 0x30057001 in release 1.4 (version 3), 0xA0057001 in release 2.1 (version 10), 0x40057001 in release 1.5 (version 4) and 0xC0057001 in release 2.2 (version 12)
+     - 32 bits, 0x10057001, 0x20057001 from release 1.3 (version field, bits 31:28, 2; release 2.0 too), 0x30057001 in release 1.4 (version 3), 0xA0057001 in release 2.1 (version 10), 0x40057001 in release 1.5 (version 4), 0xC0057001 in release 2.2 (version 12), 0x50057001 in release 1.6 (version 5) and 0xD0057001 in release 2.3 (version 13)
    * - ``BIST_CTRL``
      - 0b0010
      - 14 bits: bit 13 start, bits 12:0 macro mask; Capture-DR loads the current values, Update-DR writes them
@@ -639,7 +639,7 @@ The controller, the instruction shift stage, the data shift register and ``tdo``
 
 ``trst_n`` low sets the instruction register to IDCODE and clears the start bit at once, with or without ``tck``, and the mask at the next falling edge. A value written by Update-IR is in force for a Capture-DR that follows at once, and one written by Update-DR for a Capture-DR reached straight through Select-DR-Scan. The core takes the start bit through a two-flop synchronizer on ``core_clk``, so a run begins, and ``cli_ready`` and ``exc_ready`` fall, 6 or 7 ``core_clk`` cycles after the falling edge in Update-DR, never before it. A ``trst_n`` pulse between the rising edge that enters Update-DR and the falling edge that follows leaves the start bit at 0, so no run begins. Release 1.0 wrote these registers on the rising edge that enters Update-IR or Update-DR, half a ``tck`` period earlier; release 1.1 writes them as above.
 
-In Capture-IR, Shift-IR, Exit1-IR, Pause-IR and Exit2-IR ``tdo`` shows bit 0 of the instruction shift stage, so an IR scan paused in Pause-IR goes on where it stopped (releases 1.5 and 2.2; in earlier releases the first ``tdo`` bit after Exit2-IR is bit 0 of the data shift register, and the instruction loaded is still right). ``tdo`` changes on the rising edge of ``tck`` in every release. Its output budget is half the ``tck`` period, and a value launched on the falling edge would reach the chip's capturing edge with none of it left, so a chip's TAP retimes ``tdo`` onto the falling edge.
+In Capture-IR, Shift-IR, Exit1-IR, Pause-IR and Exit2-IR ``tdo`` shows bit 0 of the instruction shift stage, so an IR scan paused in Pause-IR goes on where it stopped (releases 1.5, 1.6, 2.2 and 2.3; in earlier releases the first ``tdo`` bit after Exit2-IR is bit 0 of the data shift register, and the instruction loaded is still right). ``tdo`` changes on the rising edge of ``tck`` in every release. Its output budget is half the ``tck`` period, and a value launched on the falling edge would reach the chip's capturing edge with none of it left, so a chip's TAP retimes ``tdo`` onto the falling edge.
 
 Memory BIST
 ===========
@@ -665,7 +665,7 @@ The 13 macros are numbered as below. Group A runs first, then group B, each macr
      - record banks 0 to 3 (256 x 128)
      - B
 
-A run starts when the start bit is written from 0 to 1. The core then stops accepting events (in releases 2.0, 1.4 and 2.1, after the second beat of a cancel-replace whose first beat it has taken, a wait for ``cli_ready`` alone: ``exc_ready`` falls when the run starts, whatever the client link's state), lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). Each group's March elements take 5,120 cycles, so the run takes 10,240 cycles for both groups, plus the drain and about 30 cycles of overhead, from which the SVF's waits are sized. A group with no selected macro is skipped. On an idle block the links reopen 5,395 or 5,396 ``core_clk`` cycles after the falling edge in Update-DR for one group, and 10,515 or 10,516 for both, the record initialisation included. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. A run leaves ``CONTROL``, the counters, ``OCCUPANCY_MAX`` and ``FORWARD_MAX`` unchanged, and ``OCCUPANCY`` falls to 0. Done and fail bits stay until the start bit is written to 0, or until a core reset, either of which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. In releases 1.4 and 2.1 a clear of the start bit in the drain is seen only when the drain is complete, so the run then ends as an abort with the core idle. The mask must not change while the start bit is 1.
+A run starts when the start bit is written from 0 to 1. The core then stops accepting events (in releases 2.0, 1.4, 1.5, 1.6, 2.1, 2.2 and 2.3, after the second beat of a cancel-replace whose first beat it has taken, a wait for ``cli_ready`` alone: ``exc_ready`` falls when the run starts, whatever the client link's state), lets every event in flight finish and its report leave, and runs March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on the macros whose mask bit is set, first with a solid background (0 for every bit) and then with a checkerboard (0x55...5 at even addresses and 0xAA...A at odd ones; w1 writes the complement). Each group's March elements take 5,120 cycles, so the run takes 10,240 cycles for both groups, plus the drain and about 30 cycles of overhead, from which the SVF's waits are sized. A group with no selected macro is skipped. On an idle block the links reopen 5,395 or 5,396 ``core_clk`` cycles after the falling edge in Update-DR for one group, and 10,515 or 10,516 for both, the record initialisation included. At the end each selected macro's done bit is set and its fail bit is set if any read differed from the expected word. The block then forgets every order and initialises the records, as after a core reset, and reopens the links. A run leaves ``CONTROL``, the counters, ``OCCUPANCY_MAX`` and ``FORWARD_MAX`` unchanged, and ``OCCUPANCY`` falls to 0. Done and fail bits stay until the start bit is written to 0, or until a core reset, either of which clears them. Clearing the start bit during a run, or a TAP reset, aborts the run: no done bit is set, and the block forgets every order, initialises the records and reopens the links. In releases 1.4, 1.5, 1.6, 2.1, 2.2 and 2.3 a clear of the start bit in the drain is seen only when the drain is complete, so the run then ends as an abort with the core idle. The mask must not change while the start bit is 1.
 
 Running (``STATUS`` bit 1, ``BIST_STATUS`` bit 26) is set from the start of the drain through the March elements and the flush, and falls about four ``core_clk`` cycles after done and fail are set, as the record initialisation (``STATUS`` bit 0) begins. The 27 status bits cross to ``tck`` one by one, so a read while done and fail are changing can show a done bit without its fail bit. Done and fail are valid in a ``BIST_STATUS`` read that shows running 0.
 
@@ -674,7 +674,7 @@ A core reset stops a run and clears done and fail, and after it a run starts onl
 Cancel-replace across a BIST run
 --------------------------------
 
-The two beats of a cancel-replace always fall on the same side of the forgetting that ends a BIST run, finished or aborted. In releases 1.4 and 2.1 the client link takes a due second beat whatever the run's state, and the block forgets only when the core is idle, so the pair either completes before the orders are forgotten or is sent after the links reopen. A second beat is due from the cycle in which the link takes a first beat (a beat of type 2 that is not itself a second beat) until the cycle in which it takes the next beat. The cases below hold for releases 1.4 and 2.1 alike, at their own clocks.
+The two beats of a cancel-replace always fall on the same side of the forgetting that ends a BIST run, finished or aborted. In releases 1.4, 1.5, 1.6, 2.1, 2.2 and 2.3 the client link takes a due second beat whatever the run's state, and the block forgets only when the core is idle, so the pair either completes before the orders are forgotten or is sent after the links reopen. A second beat is due from the cycle in which the link takes a first beat (a beat of type 2 that is not itself a second beat) until the cycle in which it takes the next beat. The cases below hold for releases 1.4, 1.5, 1.6, 2.1, 2.2 and 2.3 alike, at their own clocks.
 
 .. list-table::
    :header-rows: 1

@@ -217,10 +217,17 @@ Hazard rules
 1. Two accesses to one slot never sit in stage 4 of both pipelines together. Same-bank requests in stage 3 are arbitrated, the exchange pipeline first, and the loser holds its stages 0 to 3. Same-slot requests count as same-bank even when the forwarding buffer holds the slot.
 2. Stage 4 takes the youngest value of its slot from this cycle's stage-5 results of both pipelines, then from the forwarding buffer as it stands in stage 4 (not as it stood in stage 3), then from the bank word read in stage 3.
 3. The forwarding buffer keeps at most one entry per slot, and a later write overwrites it. Every bank without a stage-3 read in a cycle drains its oldest entry. A write that meets its own entry's drain keeps the entry valid with the new data. An entry is reserved when an event leaves stage 3 and freed when its drain completes, so the buffer never overflows.
-4. Only the client pipeline allocates slots. Each pipeline reserves the free way's valid bit in stage 1. A duplicate found in stage 2 releases its way in stage 2, so an event right behind it never matches the refused way. Any other refusal releases in stage 5.
+4. Only the client pipeline allocates slots. Each pipeline reserves the free way's valid bit in stage 1. In the client pipeline a duplicate found in stage 2 releases its way in stage 2, so an event right behind it never matches the refused way, and any other refusal releases in stage 5. The exchange pipeline of releases 1.5, 1.6, 2.2 and 2.3 adds these holds, so that an ack is judged on the index as the events ahead of it leave it:
+
+   * An ack that finds its exchange ID live keeps its reservation and is judged in stage 5. It is a duplicate only if the entry that it found has not been dropped by then.
+   * An ack into a full exchange set waits in stage 1 until stages 2 to 5 of the exchange pipeline and the pending drops of both pipelines are empty.
+   * Fills and acks wait in stage 1 behind an ack of their set in stage 2, and behind an ack that found its ID live until that ack is judged.
+   * In releases 1.6 and 2.3 every event but a fill waits on the link behind a reject until the reject has left stage 5 and the restore that it may send has entered stage 1 (rule 6), so the restore frees a held original's record and entry before a later ack or answer is judged. A fill is judged alike before and after the restore.
+
+   Earlier releases release an exchange duplicate's way in stage 2, as the client pipeline does, and have none of these holds.
 5. The back-pointer bank has one port and no write mask. Where no other way of its set is valid or reserved, an ack writes the whole word at once in stage 1 without reading it, and cancels any queued write to the same set, including one still being merged in stage 2. Otherwise the merged write waits in a two-entry queue and is done in a stage-1 cycle without a back-pointer read. Later lookups of the same set take the queued word. With the queue full, stage 1 takes a bubble.
-6. A cancel-replace takes one record operation a beat. Its second beat waits in stage 1 until the first beat is applied, so that it takes the lowest free way as the order of events gives it. The first beat marks the original order ``REPLACE_PENDING`` and leaves a context register in the client pipeline (result, slot, sequence number, cross-pointer and 40 bits of the ID). The second beat inserts the new order and, in stage 5, either writes it as ``REPLACE_NEW`` with its link to the original, or, when the new order is refused, restores the original in its own record operation. A replace ack makes the new order live and releases the original's client and exchange entries through the link. A replace reject closes the new order and sends an internal restore event for the original back into stage 1 of the exchange pipeline, ahead of the link. One reject is in flight at a time, and a client event on the original waits for the restore or reads the original as restored.
-7. A final fill of an order with a cancel or cancel-replace outstanding keeps its slot allocated (``FILLED_HELD``) until the answer arrives, so the answer never reaches a newer order in that slot. A cancel-pending order releases its exchange entry at once. The original of a cancel-replace has its exchange pointer parked in a four-entry table, so that a later replace ack cannot release an exchange entry that a newer ack has taken. With all four places in use, a fifth original keeps its entry valid until the answer, and an ack that reuses that exchange ID in the meantime is refused as a duplicate.
+6. A cancel-replace takes one record operation a beat. Its second beat waits in stage 1 until the first beat is applied, so that it takes the lowest free way as the order of events gives it. The first beat marks the original order ``REPLACE_PENDING`` and leaves a context register in the client pipeline (result, slot, sequence number, cross-pointer and 40 bits of the ID). The second beat inserts the new order and, in stage 5, either writes it as ``REPLACE_NEW`` with its link to the original, or, when the new order is refused, restores the original in its own record operation. A replace ack makes the new order live and releases the original's client and exchange entries through the link. A replace reject closes the new order and sends an internal restore event for the original back into stage 1 of the exchange pipeline, ahead of the link. One reject is in flight at a time, and a client event on the original waits for the restore or reads the original as restored. Releases 1.5, 1.6, 2.2 and 2.3 add three holds. A new order waits in client stage 1 while a restore of its client set is pending. Exchange events on an original wait in exchange stage 3 from the first beat's lookup until the second beat has been applied, so the pair's report leaves first, and a replace answer waits behind a first beat in the same way. Because one stream is applied in order, the exchange events behind a waiting event wait too.
+7. A final fill of an order with a cancel or cancel-replace outstanding keeps its slot allocated (``FILLED_HELD``) until the answer arrives, so the answer never reaches a newer order in that slot. A cancel-pending order releases its exchange entry at once. The original of a cancel-replace has its exchange pointer parked in a four-entry table, so that a later replace ack cannot release an exchange entry that a newer ack has taken. The parked original's way or overflow entry stays taken until its answer. With all four places in use, a fifth original keeps its entry valid until the answer, and an ack that reuses that exchange ID in the meantime is refused as a duplicate.
 8. An ack whose exchange set is full takes an entry of a 16-entry overflow table, searched in stage 2 alongside the set. With about 256 live orders, a mean of one a set, the Erlang loss formula gives (1/24) / (1 + 1 + 1/2 + 1/6 + 1/24) = 1.5% of acks into a full set, so about four entries are in use on average.
 
 The protocol and these rules were model-checked before the pipeline RTL was finished. The models, their sizes and findings are described in the document *Jewelwing-OST protocol models*.

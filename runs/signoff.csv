@@ -34,19 +34,19 @@ ost_1g,wire_length_um,641593
 ost_1g_mend,bench_bist_cycles,10310
 ost_1g_mend,bench_events_per_cycle,1.52
 ost_1g_mend,bench_fill_latency_cycles,7
-ost_1g_mend,cell_area_um2,9190.61
+ost_1g_mend,cell_area_um2,9095.4
 ost_1g_mend,core_area_um2,36724.3
 ost_1g_mend,die_area_um2,38446.8
-ost_1g_mend,excepted_endpoints,15804
+ost_1g_mend,excepted_endpoints,15712
 ost_1g_mend,exceptions,38
-ost_1g_mend,hold_slack_ns,0.012758
+ost_1g_mend,hold_slack_ns,0.012565
 ost_1g_mend,max_delays_ns,56
 ost_1g_mend,period_ns,1
-ost_1g_mend,power_mw,107.482
-ost_1g_mend,setup_slack_ns,0.036321
-ost_1g_mend,synth_cells,47740
-ost_1g_mend,timed_endpoints,88676
-ost_1g_mend,wire_length_um,652828
+ost_1g_mend,power_mw,107.125
+ost_1g_mend,setup_slack_ns,0.043853
+ost_1g_mend,synth_cells,47564
+ost_1g_mend,timed_endpoints,88658
+ost_1g_mend,wire_length_um,630500
 ost_1g_pairs,bench_bist_cycles,10310
 ost_1g_pairs,bench_events_per_cycle,1.534
 ost_1g_pairs,bench_fill_latency_cycles,7
@@ -66,19 +66,19 @@ ost_1g_pairs,wire_length_um,641771
 ost_mend,bench_bist_cycles,10298
 ost_mend,bench_events_per_cycle,1.512
 ost_mend,bench_fill_latency_cycles,7
-ost_mend,cell_area_um2,9098.18
+ost_mend,cell_area_um2,9011.75
 ost_mend,core_area_um2,36724.3
 ost_mend,die_area_um2,38446.8
-ost_mend,excepted_endpoints,15964
+ost_mend,excepted_endpoints,15872
 ost_mend,exceptions,38
-ost_mend,hold_slack_ns,0.012723
+ost_mend,hold_slack_ns,0.012446
 ost_mend,max_delays_ns,56.176
 ost_mend,period_ns,1.176
-ost_mend,power_mw,90.6397
-ost_mend,setup_slack_ns,0.064807
-ost_mend,synth_cells,48789
-ost_mend,timed_endpoints,88996
-ost_mend,wire_length_um,626969
+ost_mend,power_mw,90.831
+ost_mend,setup_slack_ns,0.065109
+ost_mend,synth_cells,46766
+ost_mend,timed_endpoints,88978
+ost_mend,wire_length_um,616476
 ost_pairs,bench_bist_cycles,10298
 ost_pairs,bench_events_per_cycle,1.515
 ost_pairs,bench_fill_latency_cycles,7

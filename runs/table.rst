@@ -191,6 +191,16 @@ over the core without fill.
      - 0
      - 21,224 (58%), 21,316 (58%)
      - ``ost_mend``: whole run SIGNOFF PASS, 29 passed (+64.8 / +12.7 ps); ``ost_1g_mend``: whole run SIGNOFF PASS, 29 passed (+36.3 / +12.8 ps); no release run
+   * - `019 <019-releases-1.6-2.3.rst>`_
+     - 26b6c4e
+     - releases 1.6 and 2.3, two faults that releases 1.5 and 2.2 left mended: new layouts from synthesis in release 1.3's outline and pins, with spare cells, to GDS
+     - +37.7 (1.6), +27.6 (2.3)
+     - 0
+     - +32.3 / +7.8 (1.6), +34.4 / +11.0 (2.3)
+     - 0
+     - 0
+     - 21,137 (58%), 21,221 (58%)
+     - ``ost_mend``: whole run SIGNOFF PASS, 29 passed (+65.1 / +12.4 ps); ``ost_1g_mend``: whole run SIGNOFF PASS, 29 passed (+43.9 / +12.6 ps); no release run
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.
@@ -198,4 +208,4 @@ Run 012's figure comes from the incremental global route of its 142 tie nets, ru
 global route of its 26 nets with every other net held, and run 011 reported none. Run 015's global
 route had 62 edges over the reserve and none over the capacity, and run 016's figure comes from the global
 route of its 41 nets with every other net held. Run 018's global routes had 33 and 42 edges over the
-reserve and none over the capacity.
+reserve and none over the capacity. Run 019's had 58 and 25, and none over the capacity.

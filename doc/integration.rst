@@ -41,7 +41,7 @@ Views
      - ``ost_bist.svf``
      - a test per macro and per BIST group in IEEE 1149.1 SVF (see Memory BIST)
 
-``make views-check`` reads each view with the tool that a chip team would use and writes what it read to ``build/handoff_check/views.txt``. A view that cannot be read fails the check, and a copy of the abstract without ``tdo`` is seen to fail it.
+``make views-check`` reads each view with the tool that a chip team would use and writes what it read to ``build/handoff_check/views.txt``. A view that cannot be read fails the check, and a copy of the abstract without ``tdo`` is seen to fail it. A release with spare cells hands off their list, which the check reads back against the final DEF; for releases 1.0 and 1.1, which have none, the check finds no spare cell in the DEF, and a layout with spare cells but no list is seen to fail it.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,9 @@ SPARE_CHAINS ?= build/eco/scan/chains.json
 SPARE_IN_USE ?=
 SPARE_IN_USE_ARGS = $(if $(SPARE_IN_USE), --in-use $(SPARE_IN_USE))
 # A marked list goes to the hand-off folder beside the layout's pnr folder, to
-# keep release 1.2's list from being overwritten.
-SPARE_LIST ?= $(if $(SPARE_IN_USE),$(patsubst %/pnr/,%/handoff/,$(dir $(SPARE_DEF)))ost_spares.tsv,build/spare/handoff/ost_spares.tsv)
+# keep release 1.2's list from being overwritten. SPARE_LIST itself stays empty
+# unless given, since the views check reads a list only where one is given.
+SPARE_LIST_OUT = $(or $(SPARE_LIST),$(if $(SPARE_IN_USE),$(patsubst %/pnr/,%/handoff/,$(dir $(SPARE_DEF)))ost_spares.tsv,build/spare/handoff/ost_spares.tsv))
 SPARE_CHECK_DIR = build/spare/check
 SPARE_CASES_DIR = build/spare/check_cases
 SPARE_CASES_IN_USE_DIR = $(SPARE_CASES_DIR)/in_use
@@ -129,8 +130,8 @@ spare-check-cases:
 # hand-off spare list
 spare-list:
 	@test -f $(SPARE_DEF) || { echo "spare-list: FAIL $(SPARE_DEF) missing"; exit 1; }
-	rm -rf $(SPARE_LIST_DIR) && mkdir -p $(SPARE_LIST_DIR) $(dir $(SPARE_LIST))
-	python3 scripts/spare_list.py $(SPARE_DEF) $(SPARE_PLAN) $(SPARE_LIST)$(SPARE_IN_USE_ARGS)
-	$(call spare_list_check,$(SPARE_DEF),$(SPARE_LIST),$(SPARE_LIST_DIR),$(SPARE_IN_USE_ARGS))
-	$(if $(SPARE_IN_USE),$(call spare_list_marks,$(SPARE_DEF),$(SPARE_LIST),$(SPARE_LIST_DIR),$(SPARE_IN_USE_ARGS)))
-	@echo "spare-list: $(SPARE_LIST) reads back from $(SPARE_DEF)$(if $(SPARE_IN_USE), with the spares of $(SPARE_IN_USE) in use), and fails with each fault"
+	rm -rf $(SPARE_LIST_DIR) && mkdir -p $(SPARE_LIST_DIR) $(dir $(SPARE_LIST_OUT))
+	python3 scripts/spare_list.py $(SPARE_DEF) $(SPARE_PLAN) $(SPARE_LIST_OUT)$(SPARE_IN_USE_ARGS)
+	$(call spare_list_check,$(SPARE_DEF),$(SPARE_LIST_OUT),$(SPARE_LIST_DIR),$(SPARE_IN_USE_ARGS))
+	$(if $(SPARE_IN_USE),$(call spare_list_marks,$(SPARE_DEF),$(SPARE_LIST_OUT),$(SPARE_LIST_DIR),$(SPARE_IN_USE_ARGS)))
+	@echo "spare-list: $(SPARE_LIST_OUT) reads back from $(SPARE_DEF)$(if $(SPARE_IN_USE), with the spares of $(SPARE_IN_USE) in use), and fails with each fault"

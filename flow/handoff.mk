@@ -81,11 +81,19 @@ handoff-timing: $(HANDOFF_JUDGED) $(HANDOFF_TYPICAL)
 
 # views read back
 # Each view is read once by the tool a chip team would use, and what was read
-# and seen goes to views.txt. A copy of the abstract without tdo must fail.
+# and seen goes to views.txt. A copy of the abstract without tdo must fail, and
+# so must a layout with spare cells but no spare list.
 HANDOFF_DEF ?= $(RESULTS_DIR)/final.def
 PYTHON_EXE ?= python3
 VIEWS_LOGS = $(HANDOFF_CHECK)/views_check
-VIEWS_STEPS = lef gds $(foreach corner,slow fast,netlist_$(corner) liberty_$(corner)) $(if $(SPARE_LIST),spares)
+VIEWS_STEPS = lef gds $(foreach corner,slow fast,netlist_$(corner) liberty_$(corner)) spares
+
+# Without a spare list the layout must hold no spare cell (layout).
+define views_no_spares
+count=$$(grep -Ec '^ *- spare_g[0-9]+_' $(1)); \
+if [ "$$count" = 0 ]; then echo "pass  $(1) holds no spare cell, and no spare list is handed off"; \
+else echo "FAIL  $(1) holds $${count:-an unknown number of} spare cells, but no spare list is given"; false; fi
+endef
 
 views_sta = VIEWS_STEP=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(HANDOFF_VIEWS) VIEWS_WORK=$(VIEWS_LOGS) \
   VIEWS_SDC=$(HANDOFF_OUT)/constraints/func.sdc VIEWS_SPEF=$(HANDOFF_VIEWS)/ost_$(2).spef \
@@ -105,7 +113,7 @@ views-check:
 	  > $(VIEWS_LOGS)/gds.log 2>&1 || status=1; \
 	$(foreach corner,slow fast,$(call views_sta,netlist,$(corner)) $(call views_sta,liberty,$(corner))) \
 	$(if $(SPARE_LIST),python3 scripts/check_views.py spares $(SPARE_LIST) $(HANDOFF_DEF)$(if $(SPARE_IN_USE), --in-use $(SPARE_IN_USE)) \
-	  > $(VIEWS_LOGS)/spares.log 2>&1 || status=1;) \
+	  > $(VIEWS_LOGS)/spares.log 2>&1 || status=1;,{ $(call views_no_spares,$(HANDOFF_DEF)); } > $(VIEWS_LOGS)/spares.log 2>&1 || status=1;) \
 	for step in $(VIEWS_STEPS); do \
 	  echo "$$step"; \
 	  grep -E '^(read|pass|FAIL|check_views) ' $(VIEWS_LOGS)/$$step.log || echo "FAIL  $$step reported nothing"; \
@@ -117,3 +125,5 @@ views-check:
 	! openroad -python -exit scripts/check_views.py lef $(VIEWS_LOGS)/bad/ost.lef $(HANDOFF_DEF) \
 	  > $(VIEWS_LOGS)/bad/lef.log 2>&1
 	grep -q '^FAIL  every one of .* (missing: tdo)' $(VIEWS_LOGS)/bad/lef.log
+	! { $(call views_no_spares,$(SPARE_CASE)); } > $(VIEWS_LOGS)/bad/spares.log 2>&1
+	grep -q '^FAIL  $(SPARE_CASE) holds [0-9]* spare cells, but no spare list is given' $(VIEWS_LOGS)/bad/spares.log

@@ -20,9 +20,11 @@ clock-tree:
 	! $(CLOCKS_ENV) INPUT_DB=$(CLOCKS_UNBUILT_DB) CLOCKS_DIR=$(CLOCKS_DIR)/unbuilt \
 	  $(PNR) scripts/clock_tree.tcl > $(CLOCKS_DIR)/unbuilt/tree.log 2>&1
 	grep -q '^clock-tree: FAIL core_clk has no buffer level' $(CLOCKS_DIR)/unbuilt/tree.log
+	@echo "clock-tree: the placed database, with no tree built, is refused as it must be ($(CLOCKS_DIR)/unbuilt/tree.log)"
 	! $(CLOCKS_ENV) INPUT_DB=$(CLOCKS_DB) CLOCK_CASE=tests/cases/clock_tree_sram_off.tcl CLOCKS_DIR=$(CLOCKS_DIR)/sram_off \
 	  $(PNR) scripts/clock_tree.tcl > $(CLOCKS_DIR)/sram_off/tree.log 2>&1
 	grep -q '^clock-tree: FAIL core_clk has 12 SRAM clock pins' $(CLOCKS_DIR)/sram_off/tree.log
+	@echo "clock-tree: the planted SRAM clock pin off the tree is refused as it must be ($(CLOCKS_DIR)/sram_off/tree.log)"
 	$(if $(CLOCKS_TIED_OFF),! $(CLOCKS_ENV) CLOCKS_TIED_OFF= INPUT_DB=$(CLOCKS_DB) CLOCKS_DIR=$(CLOCKS_DIR)/tied_off \
 	  $(PNR) scripts/clock_tree.tcl > $(CLOCKS_DIR)/tied_off.log 2>&1)
 	$(if $(CLOCKS_TIED_OFF),grep -q '^clock-tree: FAIL .* is reached by no clock' $(CLOCKS_DIR)/tied_off.log)

@@ -27,6 +27,7 @@ handoff-sdc:
 	! $(HANDOFF_SDC_ENV) SDC_FILE=tests/cases/handoff_helper_proc.sdc HANDOFF_OUT=$(HANDOFF_CHECK)/sdc/bad \
 	  HANDOFF_WORK=$(HANDOFF_CHECK)/sdc/bad $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_CHECK)/sdc/bad/helper_proc.log 2>&1
 	grep -q "^handoff-sdc: FAIL .*'proc' cannot be written out" $(HANDOFF_CHECK)/sdc/bad/helper_proc.log
+	@echo "handoff-sdc: tests/cases/handoff_helper_proc.sdc, planted with a proc of its own, is refused as it must be"
 
 # timing of the hand-off views against sign-off
 # Each mode and corner is timed by a standalone session from the netlist, that

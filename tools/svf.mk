@@ -22,7 +22,8 @@ define SVF_OLD_CHECK
 python3 scripts/svf_vectors.py $(SVF_DIR)/ost_bist.svf $(SVF_OLD_DIR)/ost_bist.vec \
   --netlist $(SVF_OLD_NETLIST) --files $(SVF_OLD_DIR)/files.f
 ! $(SVF_OLD_SIM) > $(SVF_OLD_DIR)/replay.log 2>&1
-grep '^SVF' $(SVF_OLD_DIR)/replay.log
+@echo "svf: replay on $(SVF_OLD_NETLIST), whose older IDCODE must fail the IDCODE test alone:"
+@grep '^SVF' $(SVF_OLD_DIR)/replay.log | sed 's/^/  older IDCODE: /'
 test "$$(grep '^SVF FAIL ' $(SVF_OLD_DIR)/replay.log | cut -d' ' -f3 | xargs)" = "idcode"
 test $$(grep -c '^SVF PASS ' $(SVF_OLD_DIR)/replay.log) -eq $$(($(SVF_PASSES) - 1))
 endef
@@ -48,7 +49,8 @@ svf:
 	test $$(grep -c '^SVF PASS ' $(SVF_DIR)/clean.log) -eq $(SVF_PASSES)
 	! $(SVF_SIM) $$(cat $(SVF_FAULT_CASE)) > $(SVF_DIR)/fault.log 2>&1
 	grep -q 'u_exc_key1_ram.*stuck-at' $(SVF_DIR)/fault.log
-	grep '^SVF' $(SVF_DIR)/fault.log
+	@echo "svf: replay with the planted fault of $(SVF_FAULT_CASE), which must fail its own test and group A's:"
+	@grep '^SVF' $(SVF_DIR)/fault.log | sed 's/^/  planted fault: /'
 	test "$$(grep '^SVF FAIL ' $(SVF_DIR)/fault.log | cut -d' ' -f3 | sort | xargs)" = "group_a macro05_u_exc_key1_ram"
 	test $$(grep -c '^SVF PASS ' $(SVF_DIR)/fault.log) -eq $(SVF_FAULT_PASSES)
 	$(if $(SVF_IDCODE),$(SVF_OLD_CHECK))

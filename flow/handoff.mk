@@ -126,5 +126,6 @@ views-check:
 	! openroad -python -exit scripts/check_views.py lef $(VIEWS_LOGS)/bad/ost.lef $(HANDOFF_DEF) \
 	  > $(VIEWS_LOGS)/bad/lef.log 2>&1
 	grep -q '^FAIL  every one of .* (missing: tdo)' $(VIEWS_LOGS)/bad/lef.log
-	! { $(call views_no_spares,$(SPARE_CASE)); } > $(VIEWS_LOGS)/bad/spares.log 2>&1
-	grep -q '^FAIL  $(SPARE_CASE) holds [0-9]* spare cells, but no spare list is given' $(VIEWS_LOGS)/bad/spares.log
+	@! { $(call views_no_spares,$(SPARE_CASE)); } > $(VIEWS_LOGS)/bad/spares.log 2>&1
+	@grep -q '^FAIL  $(SPARE_CASE) holds [0-9]* spare cells, but no spare list is given' $(VIEWS_LOGS)/bad/spares.log
+	@echo "views-check: $(SPARE_CASE), with spare cells and no spare list, is refused as it must be ($(VIEWS_LOGS)/bad/spares.log)"

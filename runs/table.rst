@@ -201,6 +201,16 @@ over the core without fill.
      - 0
      - 21,137 (58%), 21,221 (58%)
      - ``ost_mend``: whole run SIGNOFF PASS, 29 passed (+65.1 / +12.4 ps); ``ost_1g_mend``: whole run SIGNOFF PASS, 29 passed (+43.9 / +12.6 ps); no release run
+   * - `020 <020-clean-signoff.rst>`_
+     - c730f34
+     - releases 1.0 and 1.1 from a clean checkout to GDS, hand-off and own checks (``make signoff``, ``make eco-signoff``)
+     - +31.5 (1.0)
+     - 0
+     - +27.4 / +10.6 (1.0)
+     -
+     - 0
+     - 21,070 (57%)
+     - ``ost``: whole run SIGNOFF PASS, 30 passed (+48.1 / +12.2 ps); ``ost_tap``: whole run SIGNOFF PASS, 31 passed (+49.7 / +12.2 ps); no release run
 
 Overflow counts gcell edges over the real capacity. The global routes of runs 003, 004 and 006 had
 12, 27 and 4 edges over the reserve that the layer adjustments keep, and none over the capacity.
